@@ -1,0 +1,1907 @@
+`timescale 1ns/1ps
+
+module heuchera_dpd_tb;
+  import dpd_model_pkg::*;
+  import dpd_tb_pkg::*;
+
+  // PORTS
+  logic        core_clk = 1'b0;
+  logic        daca_clk = 1'b0;
+  logic        dacb_clk = 1'b0;
+  logic        obs_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        por_n = 1'b0;
+  wire  [15:0] in_a_i;
+  wire  [15:0] in_a_q;
+  wire         in_a_valid;
+  wire         in_a_ready;
+  wire  [15:0] in_b_i;
+  wire  [15:0] in_b_q;
+  wire         in_b_valid;
+  wire         in_b_ready;
+  wire  [15:0] dac_a_i;
+  wire  [15:0] dac_a_q;
+  wire         dac_a_valid;
+  wire  [15:0] dac_b_i;
+  wire  [15:0] dac_b_q;
+  wire         dac_b_valid;
+  logic [15:0] obs_in_i = '0;
+  logic [15:0] obs_in_q = '0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_frame;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire  [11:0] scan_out;
+
+  heuchera_dpd dut (
+    .core_clk       (core_clk),
+    .por_n          (por_n),
+    .in_a_i         (in_a_i),
+    .in_a_q         (in_a_q),
+    .in_a_valid     (in_a_valid),
+    .in_a_ready     (in_a_ready),
+    .in_b_i         (in_b_i),
+    .in_b_q         (in_b_q),
+    .in_b_valid     (in_b_valid),
+    .in_b_ready     (in_b_ready),
+    .daca_clk       (daca_clk),
+    .dac_a_i        (dac_a_i),
+    .dac_a_q        (dac_a_q),
+    .dac_a_valid    (dac_a_valid),
+    .dacb_clk       (dacb_clk),
+    .dac_b_i        (dac_b_i),
+    .dac_b_q        (dac_b_q),
+    .dac_b_valid    (dac_b_valid),
+    .obs_clk        (obs_clk),
+    .obs_in_i       (obs_in_i),
+    .obs_in_q       (obs_in_q),
+    .ring_clk       (ring_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CONSTANTS
+  localparam bit [7:0] REG_ID        = 8'h00;
+  localparam bit [7:0] REG_CTRL      = 8'h01;
+  localparam bit [7:0] REG_STATUS    = 8'h02;
+  localparam bit [7:0] REG_RESET     = 8'h03;
+  localparam bit [7:0] REG_COEF_ADDR = 8'h04;
+  localparam bit [7:0] REG_COEF_DATA = 8'h05;
+  localparam bit [7:0] REG_COEF_CMD  = 8'h06;
+  localparam bit [7:0] REG_CAP_CTRL  = 8'h08;
+  localparam bit [7:0] REG_CAP_ADDR  = 8'h09;
+  localparam bit [7:0] REG_CAP_DATA  = 8'h0A;
+
+  localparam int ST_LOST        = -1;
+  localparam int ST_OK          = 0;
+  localparam int ST_BUSY        = 1;
+  localparam int ST_REFUSED     = 2;
+  localparam int ST_NO_REGISTER = 3;
+
+  localparam int CAP_IDLE    = 0;
+  localparam int CAP_BUSY    = 1;
+  localparam int CAP_DONE    = 2;
+  localparam int CAP_ABORTED = 3;
+
+  localparam int VALID_OFF    = 0;
+  localparam int VALID_ALWAYS = 1;
+  localparam int VALID_RANDOM = 2;
+  localparam int VALID_BURST  = 3;
+
+  localparam int ACTION_NONE    = 0;
+  localparam int ACTION_CTRL    = 1;
+  localparam int ACTION_RESET   = 2;
+  localparam int ACTION_CAPTURE = 3;
+
+
+  // RUN SETTINGS
+  string  test_name;
+  int     seed;
+  longint core_ps;
+  longint core_t0_ps = 0;
+  longint dac_offset_ps [2] = '{default: 0};
+  longint dac_t0_ps [2] = '{default: 0};
+  longint ring_ps = 50000;
+  longint obs_ps = 22222;
+  bit     dac_pause [2] = '{default: 1'b0};
+  bit     obs_enable = 1'b0;
+  real    watchdog_ns = 0.0;
+
+  function automatic real ns(longint picoseconds);
+    return real'(picoseconds) / 1000.0;
+  endfunction
+
+  // Through a real variable, because Verilator evaluates $realtime as an integer inside a cast.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // CLOCKS
+  task automatic run_core_clock();
+    longint high_ps;
+    high_ps = core_ps / 2;
+    #(ns(longint'($urandom_range(int'(core_ps - 1), 0))));
+    core_t0_ps = now_ps();
+    forever begin
+      core_clk = 1'b1;
+      #(ns(high_ps));
+      core_clk = 1'b0;
+      #(ns(core_ps - high_ps));
+    end
+  endtask
+
+  // Band clocks are exactly four core periods, so their phase to core_clk never drifts.
+  task automatic run_dac_clock(int b);
+    #(ns(core_ps + dac_offset_ps[b]));
+    dac_t0_ps[b] = now_ps();
+    forever begin
+      if (!dac_pause[b]) begin
+        if (b == 0)
+          daca_clk = 1'b1;
+        else
+          dacb_clk = 1'b1;
+      end
+      #(ns(2 * core_ps));
+      if (b == 0)
+        daca_clk = 1'b0;
+      else
+        dacb_clk = 1'b0;
+      #(ns(2 * core_ps));
+    end
+  endtask
+
+  task automatic run_obs_clock();
+    #(ns(longint'($urandom_range(int'(obs_ps - 1), 0))));
+    forever begin
+      if (obs_enable)
+        obs_clk = 1'b1;
+      #(ns(obs_ps / 2));
+      obs_clk = 1'b0;
+      #(ns(obs_ps - obs_ps / 2));
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(ns(longint'($urandom_range(int'(ring_ps - 1), 0))));
+    forever begin
+      ring_clk = 1'b1;
+      #(ns(ring_ps / 2));
+      ring_clk = 1'b0;
+      #(ns(ring_ps - ring_ps / 2));
+    end
+  endtask
+
+  // CORE CYCLE COUNT
+  longint core_cycle = 0;
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Value core_cycle holds at time_ps
+  function automatic longint core_cycle_at(longint time_ps);
+    return floor_div(time_ps - core_t0_ps, core_ps) + 1;
+  endfunction
+
+  // REFERENCE
+  dpd_reference reference;
+  int           lanes = 3;
+
+  // BAND SOURCES
+  dpd_source   source [2];
+  cplx_t       current [2];
+  int          valid_mode [2] = '{default: 0};
+  int          valid_percent [2] = '{default: 0};
+  int          burst_left [2] = '{default: 0};
+  bit          burst_on [2] = '{default: 1'b0};
+  longint      transfers [2] = '{default: 0};
+  bit          keep_input = 1'b0;
+  cplx_t       input_log [2][$];
+  bit          in_valid [2] = '{default: 1'b0};
+  logic [31:0] in_word [2] = '{default: '0};
+  wire         in_ready [2];
+
+  assign in_a_valid = in_valid[0];
+  assign in_b_valid = in_valid[1];
+  assign {in_a_i, in_a_q} = in_word[0];
+  assign {in_b_i, in_b_q} = in_word[1];
+  assign in_ready[0] = in_a_ready;
+  assign in_ready[1] = in_b_ready;
+
+  function automatic bit choose_valid(int b);
+    case (valid_mode[b])
+      VALID_ALWAYS: return 1'b1;
+      VALID_RANDOM: return $urandom_range(99, 0) < valid_percent[b];
+      VALID_BURST: begin
+        if (burst_left[b] == 0) begin
+          burst_on[b] = !burst_on[b];
+          burst_left[b] = burst_on[b] ? $urandom_range(40, 4) : $urandom_range(240, 1);
+        end
+        burst_left[b]--;
+        return burst_on[b];
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // FRAME TRACKING
+  bit              phase_known = 1'b0;
+  int              phase = 0;
+  longint          frame_done = 0;
+  cplx_t           partial [2][$];
+  bit              full_wait [2] = '{default: 1'b0};
+  longint          full_cycle [2] = '{default: 0};
+  dpd_block_record completed [2][$];
+  longint          band_off_cycle [2] = '{default: -1};
+  longint          dac_off_cycle [2] = '{default: -1};
+
+  function automatic int frame_cycle(longint cycle);
+    return int'(cycle - phase - 16 * floor_div(cycle - phase, 16));
+  endfunction
+
+  function automatic longint frame_of(longint cycle);
+    return floor_div(cycle - phase, 16);
+  endfunction
+
+  function automatic void reset_trackers();
+    phase_known = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      partial[b].delete();
+      full_wait[b] = 1'b0;
+      completed[b].delete();
+    end
+  endfunction
+
+  function automatic void learn_phase(longint cycle);
+    longint first;
+    phase = int'(cycle - 16 * floor_div(cycle, 16));
+    phase_known = 1'b1;
+    first = frame_of(cycle);
+    for (int b = 0; b < 2; b++)
+      if (completed[b].size() > 0 && frame_of(completed[b][0].cycle) + 1 < first)
+        first = frame_of(completed[b][0].cycle) + 1;
+    frame_done = first - 1;
+  endfunction
+
+  // One core cycle of one band's input port, live or replayed
+  function automatic void track(int b, longint cycle, bit ready, bit transfer, cplx_t sample);
+    dpd_block_record record;
+
+    if (phase_known && full_wait[b] && cycle > full_cycle[b] && frame_cycle(cycle) == 0)
+      full_wait[b] = 1'b0;
+    if (!phase_known && full_wait[b] && cycle - full_cycle[b] > 16)
+      full_wait[b] = 1'b0;
+    if (full_wait[b] && ready) begin
+      if (!phase_known)
+        learn_phase(cycle);
+      else
+        bench_error($sformatf("band %s: in_ready high in frame cycle %0d with four samples held",
+                              b ? "B" : "A", frame_cycle(cycle)));
+      full_wait[b] = 1'b0;
+    end
+
+    if (!transfer)
+      return;
+    partial[b].push_back(sample);
+    reference.accepted[b]++;
+    if (reference.mode[b] == CHECK_STRICT && reference.outstanding(b) - reference.pending_words(b) > 35)
+      bench_error($sformatf("band %s: %0d samples accepted and not delivered, above the FIFO depth and a partial block",
+                            b ? "B" : "A", reference.outstanding(b) - reference.pending_words(b)));
+    if (partial[b].size() < 4)
+      return;
+    if (phase_known && frame_cycle(cycle) == 15)
+      bench_error($sformatf("band %s: fourth sample of a block accepted in frame cycle 15", b ? "B" : "A"));
+    record = new();
+    for (int n = 0; n < 4; n++)
+      record.samples[n] = partial[b][n];
+    record.cycle = cycle;
+    completed[b].push_back(record);
+    partial[b].delete();
+    full_wait[b] = 1'b1;
+    full_cycle[b] = cycle;
+  endfunction
+
+  // Hand every finished frame to the reference, a frame f at the start of frame f+1
+  function automatic void process_frames(longint now);
+    longint last;
+    bit     present [2];
+    block_t blocks [2];
+
+    if (!phase_known || reference == null)
+      return;
+    last = frame_of(now) - 1;
+    for (longint f = frame_done + 1; f <= last; f++) begin
+      for (int b = 0; b < 2; b++) begin
+        present[b] = 1'b0;
+        for (int n = 0; n < 4; n++)
+          blocks[b][n] = make_cplx(0, 0);
+        while (completed[b].size() > 0 && frame_of(completed[b][0].cycle) + 1 <= f) begin
+          if (frame_of(completed[b][0].cycle) + 1 < f || present[b])
+            bench_error($sformatf("band %s: two blocks completed in one frame", b ? "B" : "A"));
+          present[b] = 1'b1;
+          blocks[b] = completed[b][0].samples;
+          void'(completed[b].pop_front());
+        end
+      end
+      reference.process(phase + 16 * (f + 1), present, blocks);
+    end
+    if (last > frame_done)
+      frame_done = last;
+    for (int b = 0; b < 2; b++)
+      reference.match(b, now);
+  endfunction
+
+  // CORE RESET PLACEMENT
+  // A ring-requested core reset starts at a time the ports do not show. Transfers
+  // are logged from the request on and the reset is placed at the last gap of at
+  // least 18 cycles with both in_ready low, which the 200 ns reset always makes.
+  bit     core_reset_pending = 1'b0;
+  longint log_cycle [$];
+  bit     log_ready [2][$];
+  bit     log_transfer [2][$];
+  cplx_t  log_sample [2][$];
+
+  function automatic void replay_log(int first);
+    for (int n = first; n < log_cycle.size(); n++)
+      for (int b = 0; b < 2; b++)
+        track(b, log_cycle[n], log_ready[b][n], log_transfer[b][n], log_sample[b][n]);
+    log_cycle.delete();
+    for (int b = 0; b < 2; b++) begin
+      log_ready[b].delete();
+      log_transfer[b].delete();
+      log_sample[b].delete();
+    end
+  endfunction
+
+  // The lanes restart on bank 0 and follow CTRL.bank_sel at a frame edge after the
+  // release, which the reference treats as a swap requested at the release.
+  function automatic void place_core_reset(bit bank_select);
+    int  run;
+    int  split;
+    bit  any_transfer;
+
+    split = -1;
+    run = 0;
+    for (int n = 0; n < log_cycle.size(); n++) begin
+      if (!log_ready[0][n] && !log_ready[1][n]) begin
+        run++;
+        if (run >= 18)
+          split = n + 1;
+      end else begin
+        run = 0;
+      end
+    end
+    any_transfer = 1'b0;
+    for (int n = 0; n < log_cycle.size(); n++)
+      if (log_transfer[0][n] || log_transfer[1][n])
+        any_transfer = 1'b1;
+    if (split < 0) begin
+      if (any_transfer)
+        bench_error("core reset: no gap with both in_ready low was seen after the request");
+      split = log_cycle.size();
+    end
+
+    for (int b = 0; b < 2; b++)
+      reference.match(b, core_cycle);
+    reference.reset_core(1'b0);
+    if (bank_select)
+      reference.begin_swap(1'b1, split < log_cycle.size() ? log_cycle[split] - 8 : core_cycle);
+    for (int b = 0; b < 2; b++)
+      reference.mode[b] = CHECK_STRICT;
+    reset_trackers();
+    core_reset_pending = 1'b0;
+    replay_log(split);
+    process_frames(core_cycle);
+  endfunction
+
+  // CORE-SIDE PORT DRIVER
+  always @(negedge core_clk) begin
+    bit    ready_now;
+    bit    valid_now;
+    bit    transfer;
+    cplx_t sample;
+
+    if (reference != null && core_reset_pending)
+      log_cycle.push_back(core_cycle);
+    for (int b = 0; b < 2; b++) begin
+      ready_now = in_ready[b];
+      valid_now = por_n && choose_valid(b);
+      in_valid[b] = valid_now;
+      sample = current[b];
+      in_word[b] = valid_now ? pack(sample) : $urandom;
+      transfer = valid_now && ready_now;
+      if (!por_n && ready_now)
+        bench_error($sformatf("band %s: in_ready high while por_n is low", b ? "B" : "A"));
+      if (band_off_cycle[b] >= 0 && core_cycle > band_off_cycle[b] + 12 && ready_now)
+        bench_error($sformatf("band %s: in_ready high while the band is off", b ? "B" : "A"));
+      if (transfer) begin
+        transfers[b]++;
+        if (keep_input)
+          input_log[b].push_back(sample);
+        current[b] = source[b].next();
+      end
+      if (reference != null) begin
+        if (core_reset_pending) begin
+          log_ready[b].push_back(ready_now);
+          log_transfer[b].push_back(transfer);
+          log_sample[b].push_back(sample);
+        end else begin
+          track(b, core_cycle, ready_now, transfer, sample);
+        end
+      end
+    end
+    process_frames(core_cycle);
+  end
+
+  // DAC MONITORS
+  longint dac_words [2] = '{default: 0};
+  int     run_length [2] = '{default: 0};
+  bit     run_check [2] = '{default: 1'b0};
+  int     underruns [2] = '{default: 0};
+
+  function automatic void dac_monitor(int b, logic valid, logic [31:0] word);
+    if (reference == null)
+      return;
+    if (!por_n) begin
+      if (valid)
+        bench_error($sformatf("band %s: DAC valid high while por_n is low", b ? "B" : "A"));
+      run_length[b] = 0;
+      return;
+    end
+    if (valid) begin
+      if (dac_off_cycle[b] >= 0 && core_cycle > dac_off_cycle[b] + 40)
+        bench_error($sformatf("band %s: DAC valid high while the band clock is stopped", b ? "B" : "A"));
+      dac_words[b]++;
+      run_length[b]++;
+      reference.observe(b, word, core_cycle);
+      reference.match(b, core_cycle);
+    end else begin
+      if (run_check[b] && run_length[b] > 0 && run_length[b] < 8)
+        bench_error($sformatf("band %s: a run of %0d DAC words, below the start level of 8", b ? "B" : "A", run_length[b]));
+      if (run_length[b] > 0)
+        underruns[b]++;
+      run_length[b] = 0;
+    end
+  endfunction
+
+  always @(negedge daca_clk)
+    dac_monitor(0, dac_a_valid, {dac_a_i, dac_a_q});
+
+  always @(negedge dacb_clk)
+    dac_monitor(1, dac_b_valid, {dac_b_i, dac_b_q});
+
+  // OBSERVATION SOURCE
+  // Word n is n * OBS_STEP + obs_base, a bijection, so every captured word names its sample.
+  localparam bit [31:0] OBS_STEP = 32'h9E37_79B1;
+  bit [31:0] obs_step_inverse = 32'h1;
+  bit [31:0] obs_base = '0;
+  longint    obs_count = 0;
+  real       obs_edge_time [longint];
+
+  function automatic bit [31:0] obs_word(longint n);
+    return 32'(n) * OBS_STEP + obs_base;
+  endfunction
+
+  function automatic longint obs_index(bit [31:0] word);
+    bit [31:0] index;
+    index = (word - obs_base) * obs_step_inverse;
+    return longint'(index);
+  endfunction
+
+  always @(negedge obs_clk) begin
+    obs_count <= obs_count + 1;
+    {obs_in_i, obs_in_q} <= obs_word(obs_count + 1);
+  end
+
+  always @(posedge obs_clk)
+    obs_edge_time[obs_count] = $realtime;
+
+  // RING MASTER
+  class ring_packet;
+    bit [7:0] sent [6];
+    bit [7:0] received [6];
+    bit       frame_out [6];
+    int       length;
+    int       count;
+    bit       done;
+    bit       disturbed;
+    int       action;
+    bit [3:0] previous_ctrl;
+    longint   commit_cycle;
+    real      commit_time;
+  endclass
+
+  bit [7:0]   tx_data [$];
+  bit         tx_frame [$];
+  ring_packet tx_packet [$];
+  int         tx_position [$];
+  bit [7:0]   hist_data [8] = '{default: 8'h0};
+  bit         hist_frame [8] = '{default: 1'b0};
+  ring_packet hist_packet [8];
+  int         hist_position [8] = '{default: 0};
+  bit         hist_guard [8] = '{default: 1'b1};
+  longint     ring_index = 0;
+  int         ring_guard = 6;
+  bit [3:0]   ctrl_value = 4'h0;
+  int         cap_expect = 0;
+  longint     cap_commit_obs = 0;
+  real        last_commit_time = 0.0;
+
+  function automatic ring_packet ring_post(bit request, bit write, int hop, bit [7:0] address, bit [31:0] data, int length);
+    ring_packet packet;
+    packet = new();
+    packet.sent[0] = {request, write, 6'(hop)};
+    packet.sent[1] = address;
+    packet.sent[2] = data[31:24];
+    packet.sent[3] = data[23:16];
+    packet.sent[4] = data[15:8];
+    packet.sent[5] = data[7:0];
+    packet.length = length;
+    packet.commit_cycle = -1;
+    for (int n = 0; n < length; n++) begin
+      tx_data.push_back(packet.sent[n]);
+      tx_frame.push_back(n == 0);
+      tx_packet.push_back(packet);
+      tx_position.push_back(n);
+    end
+    return packet;
+  endfunction
+
+  // Bench bookkeeping at the edge that commits a write
+  function automatic void on_commit(ring_packet packet);
+    bit [31:0] data;
+    data = {packet.sent[2], packet.sent[3], packet.sent[4], packet.sent[5]};
+    packet.commit_cycle = core_cycle;
+    packet.commit_time = $realtime;
+    last_commit_time = $realtime;
+    if (reference == null)
+      return;
+    case (packet.action)
+      ACTION_CTRL: begin
+        packet.previous_ctrl = ctrl_value;
+        for (int b = 0; b < 2; b++) begin
+          if (ctrl_value[b] && !data[b]) begin
+            band_off_cycle[b] = core_cycle;
+            dac_off_cycle[b] = core_cycle;
+          end
+          if (data[b]) begin
+            band_off_cycle[b] = -1;
+            dac_off_cycle[b] = -1;
+          end
+        end
+        if (ctrl_value[3] != data[3])
+          reference.begin_swap(data[3], core_cycle);
+        ctrl_value = data[3:0];
+      end
+      ACTION_RESET: begin
+        if (data[0]) begin
+          core_reset_pending = 1'b1;
+          for (int b = 0; b < 2; b++)
+            reference.mode[b] = CHECK_HOLD;
+        end else begin
+          for (int b = 0; b < 2; b++)
+            if (data[b + 1])
+              reference.mode[b] = CHECK_SKIP_WINDOW;
+        end
+      end
+      ACTION_CAPTURE: begin
+        if (!data[0])
+          return;
+        cap_commit_obs = obs_count;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(negedge ring_clk) begin
+    longint     n;
+    int         slot;
+    bit         disturbed;
+    ring_packet packet;
+
+    n = ring_index;
+    if (!por_n && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
+      bench_error($sformatf("ring output %02x frame %0d while por_n is low", ring_out_data, ring_out_frame));
+
+    // output of the byte sent three cycles ago
+    if (n >= 3) begin
+      slot = int'((n - 3) % 8);
+      disturbed = hist_guard[slot] || hist_guard[(n - 2) % 8] || hist_guard[(n - 1) % 8] || !por_n || ring_guard > 0;
+      if (hist_packet[slot] != null) begin
+        packet = hist_packet[slot];
+        packet.received[hist_position[slot]] = ring_out_data;
+        packet.frame_out[hist_position[slot]] = ring_out_frame;
+        if (disturbed)
+          packet.disturbed = 1'b1;
+        packet.count++;
+        if (packet.count == packet.length)
+          packet.done = 1'b1;
+      end else if (!disturbed && (ring_out_frame !== hist_frame[slot] || ring_out_data !== hist_data[slot])) begin
+        bench_error($sformatf("ring: idle byte %02x frame %0d came out as %02x frame %0d",
+                              hist_data[slot], hist_frame[slot], ring_out_data, ring_out_frame));
+      end
+    end
+
+    if (!por_n)
+      ring_guard = 6;
+    else if (ring_guard > 0)
+      ring_guard--;
+
+    // next byte in
+    slot = int'(n % 8);
+    if (tx_data.size() > 0) begin
+      hist_data[slot] = tx_data.pop_front();
+      hist_frame[slot] = tx_frame.pop_front();
+      hist_packet[slot] = tx_packet.pop_front();
+      hist_position[slot] = tx_position.pop_front();
+      if (hist_position[slot] == hist_packet[slot].length - 1)
+        on_commit(hist_packet[slot]);
+    end else begin
+      hist_data[slot] = 8'($urandom);
+      hist_frame[slot] = 1'b0;
+      hist_packet[slot] = null;
+      hist_position[slot] = 0;
+    end
+    hist_guard[slot] = !por_n || ring_guard > 0;
+    ring_in_data = hist_data[slot];
+    ring_in_frame = hist_frame[slot];
+    ring_index = n + 1;
+  end
+
+  // SEQUENCES
+  // Kept in a class so that Verilator calls them instead of copying them into every caller.
+  class sequences;
+
+    task ring_wait(ring_packet packet);
+      while (!packet.done)
+        @(negedge ring_clk);
+    endtask
+
+    // Status of a served request, or ST_LOST when the header never came out
+    function int ring_result(ring_packet packet, output bit [31:0] data);
+      bit [7:0] header;
+      bit       write;
+
+      data = {packet.received[2], packet.received[3], packet.received[4], packet.received[5]};
+      header = packet.received[0];
+      write = packet.sent[0][6];
+      if (packet.frame_out[0] !== 1'b1)
+        return ST_LOST;
+      if (packet.disturbed)
+        return int'(header[5:4]);
+      if (header[7] !== 1'b0 || header[6] !== write || header[3:0] !== 4'h0)
+        bench_error($sformatf("ring: response header %02x to request %02x", header, packet.sent[0]));
+      for (int k = 1; k < packet.length; k++) begin
+        if (packet.frame_out[k] !== 1'b0)
+          bench_error("ring: frame bit set on a packet body byte");
+        if ((k == 1 || write) && packet.received[k] !== packet.sent[k])
+          bench_error($sformatf("ring: byte %0d changed from %02x to %02x", k, packet.sent[k], packet.received[k]));
+      end
+      if (!write && header[5:4] != 2'b00 && packet.length == 6 && data != 32'h0)
+        bench_error($sformatf("ring: read answered %0d carries data %08x, not zeros", header[5:4], data));
+      return int'(header[5:4]);
+    endfunction
+
+    task reg_access(input bit write, input bit [7:0] address, input bit [31:0] data, input int action,
+                    output int status, output bit [31:0] value);
+      ring_packet packet;
+      packet = ring_post(1'b1, write, 0, address, data, 6);
+      packet.action = action;
+      ring_wait(packet);
+      status = ring_result(packet, value);
+      if (status != ST_OK && action == ACTION_CTRL && packet.commit_cycle >= 0 && reference != null) begin
+        ctrl_value = packet.previous_ctrl;
+        for (int b = 0; b < 2; b++)
+          if (!ctrl_value[b]) begin
+            band_off_cycle[b] = packet.commit_cycle;
+            dac_off_cycle[b] = packet.commit_cycle;
+          end
+        if (reference.swap_pending)
+          reference.cancel_swap();
+      end
+      if (status != ST_OK && action == ACTION_RESET && core_reset_pending) begin
+        core_reset_pending = 1'b0;
+        replay_log(0);
+        for (int b = 0; b < 2; b++)
+          reference.mode[b] = CHECK_STRICT;
+      end
+    endtask
+
+    function string status_name(int status);
+      case (status)
+        ST_LOST: return "LOST";
+        ST_OK: return "OK";
+        ST_BUSY: return "BUSY";
+        ST_REFUSED: return "REFUSED";
+        default: return "NO_REGISTER";
+      endcase
+    endfunction
+
+    // Write that must succeed, retried while BUSY
+    task reg_write(bit [7:0] address, bit [31:0] data, int action = ACTION_NONE);
+      int        status;
+      bit [31:0] value;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        reg_access(1'b1, address, data, action, status, value);
+        if (status == ST_OK)
+          return;
+        if (status != ST_BUSY) begin
+          bench_error($sformatf("ring: write of %08x to %02x answered %s", data, address, status_name(status)));
+          return;
+        end
+        repeat (2) @(negedge ring_clk);
+      end
+      bench_error($sformatf("ring: write to %02x stays BUSY", address));
+    endtask
+
+    task reg_read(bit [7:0] address, output bit [31:0] value);
+      int status;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        reg_access(1'b0, address, 32'h0, ACTION_NONE, status, value);
+        if (status == ST_OK)
+          return;
+        if (status != ST_BUSY) begin
+          bench_error($sformatf("ring: read of %02x answered %s", address, status_name(status)));
+          return;
+        end
+        repeat (2) @(negedge ring_clk);
+      end
+      bench_error($sformatf("ring: read of %02x stays BUSY", address));
+    endtask
+
+    task write_ctrl(bit [3:0] value);
+      reg_write(REG_CTRL, {28'd0, value}, ACTION_CTRL);
+    endtask
+
+    task read_status(output bit [31:0] value);
+      reg_read(REG_STATUS, value);
+    endtask
+
+    function int cap_state(bit [31:0] status);
+      return int'(status[13:12]);
+    endfunction
+
+    // Wait until (STATUS & mask) == value
+    task await_status(bit [31:0] mask, bit [31:0] value, real limit_ns, string what, output bit [31:0] status);
+      real start;
+      start = $realtime;
+      forever begin
+        read_status(status);
+        if ((status & mask) == value)
+          return;
+        if ($realtime - start > limit_ns) begin
+          bench_error($sformatf("%s: STATUS %08x after %0.0f ns", what, status, limit_ns));
+          return;
+        end
+      end
+    endtask
+
+    // SETUP TASKS
+    task wait_core(int cycles);
+      repeat (cycles) @(posedge core_clk);
+    endtask
+
+    task wait_ring(int cycles);
+      repeat (cycles) @(negedge ring_clk);
+    endtask
+
+    // Bins reachable from inputs of peak amplitude: each subband component is at most
+    // 4 * 346 * peak / 2048 (346 is the sum of the tap magnitudes), and the bin is |v|^2 >> 22.
+    function int bins_for(int peak);
+      longint component;
+      longint power;
+      component = (1384 * longint'(peak) + 2047) / 2048 + 1;
+      power = 2 * component * component;
+      return ((power >> 22) >= 31) ? 32 : int'(power >> 22) + 1;
+    endfunction
+
+    function bit [31:0] random_coefficient(int lane, int term_bit);
+      int i_part;
+      int q_part;
+      if (lane == 0 && term_bit == 0) begin
+        i_part = 16384 + $urandom_range(8191, 0) - 4096;
+        q_part = $urandom_range(8191, 0) - 4096;
+      end else begin
+        i_part = $urandom_range(16383, 0) - 8192;
+        q_part = $urandom_range(16383, 0) - 8192;
+      end
+      return {16'(i_part), 16'(q_part)};
+    endfunction
+
+    // One coefficient word into the shadow bank
+    task write_coefficient(int lane, int address, bit [31:0] value);
+      int        status;
+      bit [31:0] reply;
+      reg_write(REG_COEF_ADDR, {21'd0, 2'(lane), 9'(address)});
+      reg_write(REG_COEF_DATA, value);
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        reg_access(1'b1, REG_COEF_CMD, 32'h1, ACTION_NONE, status, reply);
+        if (status == ST_OK) begin
+          reference.coef.write(lane, !ctrl_value[3], address, value);
+          return;
+        end
+        if (status != ST_BUSY) begin
+          bench_error($sformatf("ring: coefficient write answered %s", status_name(status)));
+          return;
+        end
+      end
+      bench_error("ring: coefficient write stays BUSY");
+    endtask
+
+    task read_coefficient(int lane, int address, output bit [31:0] value);
+      bit [31:0] status;
+      reg_write(REG_COEF_ADDR, {21'd0, 2'(lane), 9'(address)});
+      reg_write(REG_COEF_CMD, 32'h2);
+      await_status(32'h0000_4000, 32'h0, 4000.0, "coefficient read", status);
+      reg_read(REG_COEF_DATA, value);
+    endtask
+
+    // Identity (term 0 = 1.0) or random words for every address the stimulus can reach
+    task load_shadow(bit identity, int bin_count);
+      bit [31:0] value;
+      for (int lane = 0; lane < lanes; lane++)
+        for (int b = 0; b < 2; b++)
+          for (int k = 0; k < 4; k++)
+            for (int term_bit = 0; term_bit < 2; term_bit++)
+              for (int bin = 0; bin < bin_count; bin++) begin
+                if (identity)
+                  value = (lane == 0 && term_bit == 0) ? 32'h4000_0000 : 32'h0;
+                else
+                  value = random_coefficient(lane, term_bit);
+                write_coefficient(lane, coef_address(b, k, term_bit, bin), value);
+              end
+    endtask
+
+    task swap_banks();
+      bit [31:0] status;
+      bit        target;
+      target = !ctrl_value[3];
+      write_ctrl({target, ctrl_value[2:0]});
+      await_status(32'h8, {28'd0, target, 3'd0}, 20000.0, "bank swap", status);
+      reference.ack_swap(core_cycle);
+      if (status[4])
+        bench_error("STATUS shows a swap pending after the acknowledgement");
+    endtask
+
+    task set_bands(bit band_a, bit band_b);
+      write_ctrl({ctrl_value[3:2], band_b, band_a});
+    endtask
+
+    // The fall is kept 7 ps off every clock edge, so no bench monitor samples
+    // in the same time step as the asynchronous clear.
+    task power_on_reset(real length_ns);
+      #0.007;
+      por_n = 1'b0;
+      if (reference != null) begin
+        for (int b = 0; b < 2; b++) begin
+          reference.match(b, core_cycle);
+          reference.seen_word[b].delete();
+          reference.seen_cycle[b].delete();
+        end
+        reference.reset_core(1'b0);
+        for (int b = 0; b < 2; b++)
+          reference.mode[b] = CHECK_STRICT;
+      end
+      reset_trackers();
+      core_reset_pending = 1'b0;
+      log_cycle.delete();
+      for (int b = 0; b < 2; b++) begin
+        log_ready[b].delete();
+        log_transfer[b].delete();
+        log_sample[b].delete();
+        band_off_cycle[b] = core_cycle;
+        dac_off_cycle[b] = core_cycle - 100;
+        run_length[b] = 0;
+      end
+      ctrl_value = 4'h0;
+      cap_expect = CAP_IDLE;
+      #(length_ns);
+      por_n = 1'b1;
+    endtask
+
+    // Read ID after por_n; the first packets may be lost while the ring leaves reset
+    task read_id();
+      int        status;
+      bit [31:0] value;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        reg_access(1'b0, REG_ID, 32'h0, ACTION_NONE, status, value);
+        if (status == ST_OK) begin
+          if (value[31:8] != 24'h484400 || value[7:0] < 2 || value[7:0] > 4)
+            bench_error($sformatf("ID reads %08x", value));
+          lanes = (value[7:0] >= 2 && value[7:0] <= 4) ? int'(value[7:0]) : 3;
+          return;
+        end
+      end
+      bench_error("ID never answered");
+      lanes = 3;
+    endtask
+
+    task start_up(int peak, bit band_limited);
+      for (int b = 0; b < 2; b++) begin
+        source[b] = new(peak, band_limited);
+        current[b] = source[b].next();
+        valid_mode[b] = VALID_OFF;
+        band_off_cycle[b] = -1;
+        dac_off_cycle[b] = -1;
+      end
+      power_on_reset(200.0);
+      wait_ring(2);
+      read_id();
+      reference = new(lanes);
+      reset_trackers();
+    endtask
+
+    // Stop the sources, let the FIFOs run dry and require every produced word delivered
+    task drain(int cycles = 600);
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_OFF;
+      wait_core(cycles);
+      for (int b = 0; b < 2; b++) begin
+        reference.match(b, core_cycle + 100000);
+        if (ctrl_value[b] && reference.candidate[0].model.stream[b].size() != 0)
+          bench_error($sformatf("band %s: %0d words produced by the model never reached the DAC",
+                                b ? "B" : "A", reference.candidate[0].model.stream[b].size()));
+      end
+    endtask
+
+    function void check_model_coverage();
+      if (reference.unknown_reads() > 0)
+        bench_error($sformatf("bench: the stimulus reached %0d coefficient words that were never written", reference.unknown_reads()));
+    endfunction
+
+    // CAPTURE READBACK
+    // Check count words from address first against the observation source and
+    // return the sample index of word 0.
+    task check_capture(int first, int count, longint low, longint high, real done_time, output longint origin);
+      ring_packet packet [$];
+      bit [31:0]  value;
+      int         status;
+      longint     index;
+      int         bad;
+
+      reg_write(REG_CAP_ADDR, 32'(first));
+      for (int n = 0; n < count; n++)
+        packet.push_back(ring_post(1'b1, 1'b0, 0, REG_CAP_DATA, 32'h0, 6));
+      origin = -1;
+      bad = 0;
+      for (int n = 0; n < count; n++) begin
+        ring_wait(packet[n]);
+        status = ring_result(packet[n], value);
+        if (status != ST_OK) begin
+          bench_error($sformatf("capture: read of word %0d answered %s", (first + n) % 1024, status_name(status)));
+          continue;
+        end
+        index = obs_index(value) - (first + n) % 1024;
+        if (origin < 0)
+          origin = index;
+        if (index != origin) begin
+          bad++;
+          if (bad <= 4)
+            bench_error($sformatf("capture: word %0d is %08x, sample %0d of the source, not %0d",
+                                  (first + n) % 1024, value, obs_index(value), origin + (first + n) % 1024));
+        end
+      end
+      if (origin < low || origin > high)
+        bench_error($sformatf("capture: word 0 is source sample %0d, expected %0d to %0d", origin, low, high));
+      if (obs_edge_time.exists(origin + 1023) && done_time <= obs_edge_time[origin + 1023])
+        bench_error($sformatf("capture: done seen at %0.1f ns, before its last word was sampled at %0.1f ns",
+                              done_time, obs_edge_time[origin + 1023]));
+    endtask
+
+    task start_capture(output int status);
+      bit [31:0] value;
+      reg_access(1'b1, REG_CAP_CTRL, 32'h1, ACTION_CAPTURE, status, value);
+      if (status == ST_OK)
+        cap_expect = CAP_BUSY;
+    endtask
+
+    // Poll until the capture leaves BUSY; returns the time DONE was first seen
+    task await_capture(real limit_ns, output int state, output real seen);
+      bit [31:0] status;
+      real       start;
+      start = $realtime;
+      forever begin
+        read_status(status);
+        state = cap_state(status);
+        seen = $realtime;
+        if (state != CAP_BUSY)
+          return;
+        if ($realtime - start > limit_ns) begin
+          bench_error($sformatf("capture still busy after %0.0f ns", limit_ns));
+          return;
+        end
+      end
+    endtask
+
+    // TEST: WORKLOAD
+    task test_workload();
+      int     peak;
+      longint from_cycle;
+      longint count [2];
+      longint words [2];
+      real    from_ns;
+      real    cycles_per_sample;
+      real    slowest;
+
+      // full scale, so every bin, bin saturation and the larger basis products are exercised
+      peak = 32767;
+      start_up(peak, 1'b0);
+      load_shadow(1'b0, bins_for(peak));
+      swap_banks();
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      set_bands(1'b1, 1'b1);
+      wait_core(600);
+
+      from_cycle = core_cycle;
+      from_ns = $realtime;
+      for (int b = 0; b < 2; b++) begin
+        count[b] = transfers[b];
+        words[b] = dac_words[b];
+      end
+      wait_core(2000);
+      slowest = 0.0;
+      for (int b = 0; b < 2; b++) begin
+        count[b] = transfers[b] - count[b];
+        words[b] = dac_words[b] - words[b];
+        cycles_per_sample = real'(core_cycle - from_cycle) / real'(count[b] > 0 ? count[b] : 1);
+        if (cycles_per_sample > slowest)
+          slowest = cycles_per_sample;
+        if (words[b] < (core_cycle - from_cycle) / 4 - 1)
+          bench_error($sformatf("band %s: %0d DAC words in %0d core cycles, the DAC underran", b ? "B" : "A", words[b], core_cycle - from_cycle));
+      end
+      $display("FIGURE cycles_per_sample %0.3f", slowest);
+      $display("FIGURE workload_from_ns %0.0f", from_ns);
+      $display("FIGURE workload_to_ns %0.0f", $realtime);
+      if (slowest > 4.01)
+        bench_error($sformatf("sustained rate is %0.3f core cycles per sample, above 4", slowest));
+      drain();
+      check_model_coverage();
+    endtask
+
+    // TEST: IDLE
+    task test_idle();
+      bit [31:0] status;
+      real       from_ns;
+
+      start_up(2047, 1'b0);
+      load_shadow(1'b0, bins_for(2047));
+      swap_banks();
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      set_bands(1'b1, 1'b1);
+      wait_core(500);
+      read_status(status);
+      if (status[1:0] != 2'b11 || status[17:16] != 2'b11)
+        bench_error($sformatf("STATUS %08x with both bands streaming", status));
+
+      // both bands off with the sources still offering samples
+      set_bands(1'b0, 1'b0);
+      await_status(32'h000F_00E7, 32'h0, 4000.0, "idle gates", status);
+      wait_core(60);
+      from_ns = $realtime;
+      $display("FIGURE idle_from_ns %0.0f", from_ns);
+      for (int n = 0; n < 20; n++) begin
+        read_status(status);
+        if (status[19:16] != 4'h0 || status[2:0] != 3'b000)
+          bench_error($sformatf("idle: STATUS %08x shows a core gate or a band clock running", status));
+      end
+      $display("FIGURE idle_to_ns %0.0f", $realtime);
+
+      // a coefficient write opens only its own gate, and only while it runs
+      write_coefficient(0, coef_address(0, 0, 1, 0), random_coefficient(0, 1));
+      await_status(32'h000F_4000, 32'h0, 4000.0, "coefficient write gate", status);
+
+      // both bands back on
+      set_bands(1'b1, 1'b1);
+      await_status(32'h0003_0003, 32'h0003_0003, 4000.0, "band restart", status);
+      wait_core(400);
+      drain();
+      check_model_coverage();
+    endtask
+
+    // TEST: IDENTITY
+    task test_identity();
+      int  peak;
+      real signal_power [2];
+      real error_power [2];
+      real gain;
+      real snr;
+      real worst;
+      cplx_t expected;
+      cplx_t got;
+
+      peak = 2047;
+      start_up(peak, 1'b1);
+      load_shadow(1'b1, bins_for(peak));
+      swap_banks();
+      keep_input = 1'b1;
+      reference.keep_delivered = 1'b1;
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      set_bands(1'b1, 1'b1);
+      while (transfers[0] < 1200 || transfers[1] < 1200)
+        wait_core(100);
+      drain();
+
+      gain = 69030.0 / 65536.0;
+      worst = 1000.0;
+      for (int b = 0; b < 2; b++) begin
+        signal_power[b] = 0.0;
+        error_power[b] = 0.0;
+        for (int k = 100; k < reference.delivered[b].size() - 40; k++) begin
+          expected = input_log[b][k - 12];
+          got = unpack(reference.delivered[b][k]);
+          signal_power[b] += gain * gain * real'(expected.i * expected.i + expected.q * expected.q);
+          error_power[b] += (real'(got.i) - gain * real'(expected.i)) ** 2 + (real'(got.q) - gain * real'(expected.q)) ** 2;
+        end
+        if (reference.delivered[b].size() < 1000 || error_power[b] <= 0.0) begin
+          bench_error($sformatf("band %s: only %0d words delivered for the reconstruction figure", b ? "B" : "A", reference.delivered[b].size()));
+          snr = 0.0;
+        end else begin
+          snr = 10.0 * $log10(signal_power[b] / error_power[b]);
+        end
+        $display("band %s: reconstruction SNR %0.2f dB over %0d samples", b ? "B" : "A", snr, reference.delivered[b].size() - 140);
+        if (snr < worst)
+          worst = snr;
+      end
+      $display("FIGURE identity_snr_db %0.2f", worst);
+      if (worst < 40.0)
+        bench_error($sformatf("reconstruction SNR %0.2f dB is below 40.0 dB", worst));
+      check_model_coverage();
+    endtask
+
+    // TEST: BACKPRESSURE
+    task test_backpressure();
+      longint outstanding;
+      bit     stalled;
+
+      start_up(2047, 1'b0);
+      load_shadow(1'b0, bins_for(2047));
+      swap_banks();
+      set_bands(1'b1, 1'b1);
+      for (int b = 0; b < 2; b++)
+        run_check[b] = 1'b1;
+
+      // random gaps
+      for (int b = 0; b < 2; b++) begin
+        valid_mode[b] = VALID_RANDOM;
+        valid_percent[b] = b ? 60 : 85;
+      end
+      wait_core(1500);
+      for (int b = 0; b < 2; b++)
+        valid_percent[b] = b ? 95 : 30;
+      wait_core(1500);
+
+      // bursts after long gaps, so the FIFOs run dry and restart from the start level
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_BURST;
+      wait_core(3000);
+
+      // credit: hold each DAC clock for 80 periods with the source always valid
+      for (int b = 0; b < 2; b++) begin
+        valid_mode[b] = VALID_ALWAYS;
+        wait_core(200);
+        dac_pause[b] = 1'b1;
+        stalled = 1'b0;
+        for (int n = 0; n < 320; n++) begin
+          @(posedge core_clk);
+          outstanding = reference.outstanding(b) - reference.pending_words(b);
+          if (n > 200 && in_ready[b])
+            bench_error($sformatf("band %s: in_ready high with the DAC side held for %0d cycles", b ? "B" : "A", n));
+          if (outstanding >= 32)
+            stalled = 1'b1;
+        end
+        if (!stalled)
+          bench_error($sformatf("band %s: the FIFO never filled while its DAC clock was held", b ? "B" : "A"));
+        run_length[b] = 0;
+        dac_pause[b] = 1'b0;
+        wait_core(300);
+      end
+      drain();
+      $display("DAC underruns: band A %0d, band B %0d", underruns[0], underruns[1]);
+      for (int b = 0; b < 2; b++)
+        if (underruns[b] < 10)
+          bench_error($sformatf("band %s: only %0d underruns, the gaps did not empty the FIFO", b ? "B" : "A", underruns[b]));
+      check_model_coverage();
+    endtask
+
+    // TEST: RING
+    task test_ring();
+      bit [31:0]  value;
+      bit [31:0]  readback;
+      bit [31:0]  status;
+      int         result;
+      ring_packet packet;
+      int         target;
+      longint     commit;
+      longint     byte5_ps;
+      int         hit [16];
+      int         address;
+      int         lane;
+      bit [7:0]   unmapped [7];
+      int         hops [4];
+
+      unmapped = '{8'h07, 8'h0B, 8'h0C, 8'h10, 8'h3F, 8'h80, 8'hFF};
+      hops = '{1, 2, 17, 63};
+
+      start_up(2047, 1'b0);
+
+      // register file
+      reg_read(REG_RESET, value);
+      if (value[3:0] != 4'h0)
+        bench_error($sformatf("RESET reads %08x with no sequence running", value));
+      read_status(status);
+      if (status[31:20] != 12'h0 || status[7:3] != 5'h0 || status[10:8] != 3'h0 || status[15:12] != 4'h0)
+        bench_error($sformatf("STATUS after power-on reads %08x", status));
+      reg_read(REG_CTRL, value);
+      if (value[3:0] != 4'h0)
+        bench_error($sformatf("CTRL after power-on reads %08x", value));
+      for (int n = 0; n < 4; n++) begin
+        value = $urandom;
+        reg_write(REG_COEF_ADDR, value);
+        reg_read(REG_COEF_ADDR, readback);
+        if (readback != {21'd0, value[10:0]})
+          bench_error($sformatf("COEF_ADDR reads %08x after %08x", readback, value));
+        value = $urandom;
+        reg_write(REG_COEF_DATA, value);
+        reg_read(REG_COEF_DATA, readback);
+        if (readback != value)
+          bench_error($sformatf("COEF_DATA reads %08x after %08x", readback, value));
+        value = $urandom;
+        reg_write(REG_CAP_ADDR, value);
+        reg_read(REG_CAP_ADDR, readback);
+        if (readback != {22'd0, value[9:0]})
+          bench_error($sformatf("CAP_ADDR reads %08x after %08x", readback, value));
+      end
+      reg_write(REG_CTRL, 32'hFFFF_FFF4, ACTION_CTRL);
+      reg_read(REG_CTRL, value);
+      if (value != 32'h4)
+        bench_error($sformatf("CTRL reads %08x after FFFFFFF4", value));
+      write_ctrl(4'b0000);
+
+      // one-way registers refuse the other direction
+      reg_access(1'b1, REG_ID, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("write to ID answered %s", status_name(result)));
+      reg_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("write to STATUS answered %s", status_name(result)));
+      reg_access(1'b1, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("write to CAP_DATA answered %s", status_name(result)));
+      reg_access(1'b0, REG_COEF_CMD, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("read of COEF_CMD answered %s", status_name(result)));
+      reg_access(1'b0, REG_CAP_CTRL, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("read of CAP_CTRL answered %s", status_name(result)));
+      reg_read(REG_ID, value);
+      if (value != 32'h4844_0000 + lanes)
+        bench_error($sformatf("ID reads %08x after a write to it", value));
+      reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("CAP_DATA read with no capture answered %s", status_name(result)));
+
+      // unmapped addresses
+      foreach (unmapped[n]) begin
+        address = int'(unmapped[n]);
+        reg_access(1'b0, 8'(address), 32'h0, ACTION_NONE, result, value);
+        if (result != ST_NO_REGISTER)
+          bench_error($sformatf("read of address %02x answered %s", address, status_name(result)));
+        reg_access(1'b1, 8'(address), $urandom, ACTION_NONE, result, value);
+        if (result != ST_NO_REGISTER)
+          bench_error($sformatf("write to address %02x answered %s", address, status_name(result)));
+      end
+
+      // a packet cut short by the next frame commits nothing
+      packet = ring_post(1'b1, 1'b1, 0, REG_CTRL, 32'h0000_0004, 4);
+      reg_read(REG_CTRL, value);
+      if (value[3:0] != 4'h0)
+        bench_error($sformatf("a cut-short write changed CTRL to %08x", value));
+      packet = ring_post(1'b1, 1'b1, 0, REG_CAP_ADDR, 32'h0000_0155, 5);
+      reg_read(REG_CAP_ADDR, value);
+      if (value[9:0] == 10'h155)
+        bench_error("a cut-short write changed CAP_ADDR");
+
+      // hop forwarding and served packets pass through
+      foreach (hops[n]) begin
+        target = hops[n];
+        packet = ring_post(1'b1, n % 2 == 0, target, REG_CTRL, 32'h0000_0007, 6);
+        ring_wait(packet);
+        if (packet.frame_out[0] !== 1'b1 || packet.received[0] !== {1'b1, n % 2 == 0, 6'(target - 1)})
+          bench_error($sformatf("hop %0d: header %02x came out as %02x", target, packet.sent[0], packet.received[0]));
+        for (int k = 1; k < 6; k++)
+          if (packet.received[k] !== packet.sent[k] || packet.frame_out[k] !== 1'b0)
+            bench_error($sformatf("hop %0d: byte %0d changed", target, k));
+      end
+      for (int n = 0; n < 4; n++) begin
+        packet = ring_post(1'b0, n[0], n * 5, REG_CTRL, $urandom, 6);
+        ring_wait(packet);
+        for (int k = 0; k < 6; k++)
+          if (packet.received[k] !== packet.sent[k] || packet.frame_out[k] !== (k == 0))
+            bench_error($sformatf("served packet byte %0d changed from %02x to %02x", k, packet.sent[k], packet.received[k]));
+      end
+      reg_read(REG_CTRL, value);
+      if (value[3:0] != 4'h0)
+        bench_error($sformatf("a forwarded packet changed CTRL to %08x", value));
+
+      // coefficient commands that must be refused
+      reg_write(REG_COEF_ADDR, 32'h0000_0600);
+      reg_access(1'b1, REG_COEF_CMD, 32'h1, ACTION_NONE, result, value);
+      if (lanes < 4 && result != ST_REFUSED)
+        bench_error($sformatf("coefficient write to lane 3 answered %s", status_name(result)));
+      // command 11 is answered from the header alone, so it is OK and does nothing
+      reg_write(REG_COEF_ADDR, 32'h0);
+      reg_write(REG_COEF_DATA, 32'h5A5A_A5A5);
+      reg_access(1'b1, REG_COEF_CMD, 32'h3, ACTION_NONE, result, value);
+      if (result != ST_OK)
+        bench_error($sformatf("coefficient command 11 answered %s", status_name(result)));
+      reg_read(REG_COEF_DATA, value);
+      if (value != 32'h5A5A_A5A5)
+        bench_error($sformatf("coefficient command 11 changed COEF_DATA to %08x", value));
+
+      // both banks, then readback of a sample of words
+      load_shadow(1'b0, bins_for(2047));
+      swap_banks();
+      load_shadow(1'b0, bins_for(2047));
+      for (int n = 0; n < 12; n++) begin
+        lane = $urandom_range(lanes - 1, 0);
+        address = coef_address($urandom_range(1, 0), $urandom_range(3, 0), $urandom_range(1, 0), 0);
+        read_coefficient(lane, address, value);
+        if (value != reference.coef.word[lane][!ctrl_value[3]][address])
+          bench_error($sformatf("coefficient lane %0d word %03x reads %08x, written %08x",
+                                lane, address, value, reference.coef.word[lane][!ctrl_value[3]][address]));
+      end
+
+      // the payload is held while an access runs
+      reg_write(REG_COEF_ADDR, {21'd0, 2'd0, 9'h1F0});
+      reg_write(REG_COEF_DATA, 32'h1234_5678);
+      packet = ring_post(1'b1, 1'b1, 0, REG_COEF_CMD, 32'h1, 6);
+      packet = ring_post(1'b1, 1'b1, 0, REG_COEF_ADDR, {21'd0, 2'd0, 9'h1F1}, 6);
+      packet = ring_post(1'b1, 1'b1, 0, REG_COEF_DATA, 32'h9ABC_DEF0, 6);
+      ring_wait(packet);
+      read_coefficient(0, 9'h1F0, value);
+      if (value != 32'h1234_5678)
+        bench_error($sformatf("coefficient word 1F0 reads %08x, the payload changed while its write ran", value));
+      reference.coef.write(0, !ctrl_value[3], 9'h1F0, 32'h1234_5678);
+
+      // a swap while a swap runs keeps coefficient commands out
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_RANDOM;
+      valid_percent[0] = 90;
+      valid_percent[1] = 75;
+      set_bands(1'b1, 1'b1);
+      wait_core(400);
+
+      // one swap committed in every cycle of the frame
+      foreach (hit[c])
+        hit[c] = 0;
+      for (int c = 0; c < 16; c++) begin
+        wait_core(64 + $urandom_range(40, 0));
+        while (tx_data.size() > 0 || !phase_known)
+          @(negedge ring_clk);
+        @(negedge ring_clk);
+        #1;
+        forever begin
+          byte5_ps = now_ps() - 1000 + 6 * ring_ps + ring_ps / 2;
+          if (frame_cycle(core_cycle_at(byte5_ps)) == c)
+            break;
+          @(negedge ring_clk);
+          #1;
+        end
+        write_ctrl({!ctrl_value[3], ctrl_value[2:0]});
+        if (frame_cycle(core_cycle_at(longint'(last_commit_time * 1000.0) + ring_ps / 2)) != c)
+          bench_error($sformatf("bench: swap meant for frame cycle %0d was committed in %0d (%0d ps predicted, %0.3f ns)",
+                                c, frame_cycle(core_cycle_at(longint'(last_commit_time * 1000.0) + ring_ps / 2)), byte5_ps, last_commit_time));
+        reg_access(1'b1, REG_COEF_CMD, 32'h2, ACTION_NONE, result, value);
+        if (result == ST_OK) begin
+          reg_read(REG_STATUS, status);
+          if (status[3] != ctrl_value[3])
+            bench_error("a coefficient command was accepted while a bank swap was pending");
+        end
+        await_status(32'h8, {28'd0, ctrl_value[3], 3'd0}, 20000.0, "bank swap in traffic", status);
+        reference.ack_swap(core_cycle);
+        hit[c]++;
+      end
+      wait_core(300);
+      for (int c = 0; c < 16; c++)
+        if (hit[c] == 0)
+          bench_error($sformatf("no bank swap committed in frame cycle %0d", c));
+
+      // a swap requested with both bands off completes
+      drain();
+      set_bands(1'b0, 1'b0);
+      wait_core(200);
+      swap_banks();
+      read_status(status);
+      if (status[19:16] != 4'h0)
+        bench_error($sformatf("STATUS %08x: core gates open after an idle swap", status));
+      check_model_coverage();
+    endtask
+
+    // TEST: CAPTURE
+    task test_capture();
+      bit [31:0] value;
+      bit [31:0] status;
+      int        result;
+      int        state;
+      real       done_time;
+      longint    origin;
+      longint    previous;
+      longint    resume;
+
+      start_up(2047, 1'b0);
+      obs_enable = 1'b0;
+
+      // obs_run with obs_clk still: request pending, capture busy, reads busy
+      write_ctrl(4'b0100);
+      read_status(status);
+      if (!status[7] || status[2])
+        bench_error($sformatf("STATUS %08x: obs_run with obs_clk stopped should show a pending request", status));
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start answered %s", status_name(result)));
+      reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_BUSY)
+        bench_error($sformatf("CAP_DATA read before obs_clk starts answered %s", status_name(result)));
+      start_capture(result);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("capture start while busy answered %s", status_name(result)));
+      read_status(status);
+      if (cap_state(status) != CAP_BUSY)
+        bench_error($sformatf("capture state %0d before obs_clk starts", cap_state(status)));
+
+      // first capture, read back in full
+      resume = obs_count;
+      obs_enable = 1'b1;
+      await_capture(60000.0, state, done_time);
+      if (state != CAP_DONE)
+        bench_error($sformatf("first capture ended in state %0d", state));
+      check_capture(0, 1024, resume - 1, resume + 24, done_time, origin);
+      previous = origin;
+
+      // second capture straight after the first
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("back-to-back capture start answered %s", status_name(result)));
+      await_capture(60000.0, state, done_time);
+      if (state != CAP_DONE)
+        bench_error($sformatf("second capture ended in state %0d", state));
+      check_capture(1000, 40, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+      check_capture(500, 24, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+      if (origin <= previous + 1023)
+        bench_error("second capture holds samples of the first");
+      previous = origin;
+
+      // a start with obs_clk stopped must not see the old done
+      wait_ring(3);
+      obs_enable = 1'b0;
+      wait_ring(4);
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start with obs_clk stopped answered %s", status_name(result)));
+      reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_BUSY)
+        bench_error($sformatf("CAP_DATA read of a capture waiting for obs_clk answered %s", status_name(result)));
+      wait_core(200);
+      read_status(status);
+      if (cap_state(status) != CAP_BUSY)
+        bench_error($sformatf("capture state %0d while obs_clk is stopped", cap_state(status)));
+      resume = obs_count;
+      obs_enable = 1'b1;
+      await_capture(60000.0, state, done_time);
+      if (state != CAP_DONE)
+        bench_error($sformatf("third capture ended in state %0d", state));
+      check_capture(1014, 20, resume - 1, resume + 24, done_time, origin);
+
+      // stop in mid-capture
+      start_capture(result);
+      wait_core(700);
+      write_ctrl(4'b0000);
+      await_status(32'h0000_3000, 32'h0000_3000, 4000.0, "capture abort", status);
+      cap_expect = CAP_ABORTED;
+      reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_REFUSED)
+        bench_error($sformatf("CAP_DATA read after an abort answered %s", status_name(result)));
+
+      // the next capture reports done only after its own last word
+      write_ctrl(4'b0100);
+      await_status(32'h0000_0084, 32'h0000_0004, 4000.0, "obs restart", status);
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start after an abort answered %s", status_name(result)));
+      await_capture(60000.0, state, done_time);
+      if (state != CAP_DONE)
+        bench_error($sformatf("capture after an abort ended in state %0d", state));
+      check_capture(0, 16, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+      check_capture(1016, 8, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+    endtask
+
+    // TEST: CLOCK STOP
+    function void shuffle3(ref int order [3]);
+      int pick;
+      int keep;
+      for (int n = 2; n > 0; n--) begin
+        pick = $urandom_range(n, 0);
+        keep = order[n];
+        order[n] = order[pick];
+        order[pick] = keep;
+      end
+    endfunction
+
+    task test_clock_stop();
+      bit [31:0] status;
+      int        order [3];
+      int        pick;
+      int        result;
+      int        state;
+      real       done_time;
+      longint    origin;
+      longint    start_cycle;
+      bit        partial_case;
+      int        held;
+      int        stops [3];
+
+      start_up(2047, 1'b0);
+      load_shadow(1'b0, bins_for(2047));
+      swap_banks();
+      obs_enable = 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        valid_mode[b] = VALID_RANDOM;
+        valid_percent[b] = 90;
+      end
+      write_ctrl({ctrl_value[3], 3'b111});
+      wait_core(200);
+      start_cycle = core_cycle;
+      foreach (stops[d])
+        stops[d] = 0;
+
+      for (int iteration = 0; iteration < 64; iteration++) begin
+        // a full capture every sixteenth round, an aborted one otherwise
+        if (cap_expect != CAP_BUSY)
+          start_capture(result);
+        if (iteration % 16 == 15) begin
+          await_capture(60000.0, state, done_time);
+          if (state != CAP_DONE)
+            bench_error($sformatf("capture during clock stops ended in state %0d", state));
+          cap_expect = state;
+          check_capture($urandom_range(1015, 0), 8, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+        end
+
+        // R4: hold a partial block on one band, stop it in the gap, then offer samples
+        partial_case = (iteration % 2 == 0);
+        pick = iteration % 4 < 2 ? 0 : 1;
+        if (partial_case) begin
+          held = $urandom_range(3, 1);
+          valid_mode[pick] = VALID_ALWAYS;
+          for (int n = 0; n < 400 && partial[pick].size() != held; n++)
+            @(posedge core_clk);
+          valid_mode[pick] = VALID_OFF;
+        end
+
+        // three stops in random order at random spacing
+        order = '{0, 1, 2};
+        shuffle3(order);
+        for (int k = 0; k < 3; k++) begin
+          wait_ring($urandom_range(3, 0));
+          write_ctrl(ctrl_value & ~(4'b1 << order[k]));
+          if (partial_case && order[k] == pick)
+            valid_mode[pick] = VALID_ALWAYS;
+        end
+        await_status(32'h0000_00E7, 32'h0, 8000.0, "stop of all three clocks", status);
+        foreach (stops[d])
+          stops[d]++;
+        if (cap_expect == CAP_BUSY) begin
+          if (cap_state(status) == CAP_BUSY)
+            bench_error("capture still busy with obs_clk stopped by the ring");
+          cap_expect = cap_state(status);
+          if (cap_expect != CAP_ABORTED && cap_expect != CAP_DONE)
+            bench_error($sformatf("capture state %0d after obs stop in mid-capture", cap_expect));
+        end
+        wait_ring($urandom_range(8, 0));
+
+        // restart in random order
+        shuffle3(order);
+        for (int k = 0; k < 3; k++) begin
+          wait_ring($urandom_range(3, 0));
+          write_ctrl(ctrl_value | (4'b1 << order[k]));
+        end
+        await_status(32'h0000_00E7, 32'h0000_0007, 8000.0, "restart of all three clocks", status);
+        valid_mode[0] = VALID_RANDOM;
+        valid_mode[1] = VALID_RANDOM;
+      end
+      wait_core(400);
+      $display("FIGURE clock_stop_core_cycles %0d", core_cycle - start_cycle);
+      $display("clock stops: daca %0d, dacb %0d, obs %0d", stops[0], stops[1], stops[2]);
+      if (core_cycle - start_cycle >= 50000)
+        bench_error($sformatf("the stops took %0d core cycles, the limit is 50000", core_cycle - start_cycle));
+      drain();
+      check_model_coverage();
+    endtask
+
+    // TEST: RESETS
+    // Waits until the next event at target_ps plus a whole number of band A clock
+    // periods, so the reset lands at a chosen phase of daca_clk.
+    task wait_dac_phase(int slot, int slots);
+      longint period;
+      longint offset;
+      longint wait_ps;
+      period = 4 * core_ps;
+      offset = (now_ps() - dac_t0_ps[0]) % period;
+      wait_ps = (longint'(slot) * period / slots - offset + 2 * period) % period;
+      #(ns(wait_ps));
+    endtask
+
+    // Wait for a ring cycle from which a packet posted now commits at a chosen
+    // phase of daca_clk. The ring period is not a rational multiple of the band
+    // clock period, so every phase comes round.
+    task wait_commit_phase(int slot, int slots);
+      longint period;
+      longint commit_ps;
+      longint offset;
+      period = 4 * core_ps;
+      while (tx_data.size() > 0)
+        @(negedge ring_clk);
+      @(negedge ring_clk);
+      #1;
+      for (int n = 0; n < 400; n++) begin
+        commit_ps = now_ps() - 1000 + 6 * ring_ps + ring_ps / 2;
+        offset = (commit_ps - dac_t0_ps[0]) % period;
+        if (offset * slots / period == slot)
+          return;
+        @(negedge ring_clk);
+        #1;
+      end
+      bench_error("bench: no ring cycle lands in the wanted band clock phase");
+    endtask
+
+    task ring_reset(bit [3:0] domains, bit first_access);
+      bit [31:0]  value;
+      bit [31:0]  status;
+      int         result;
+      bit         was_busy;
+      ring_packet request;
+      ring_packet follower;
+
+      was_busy = (cap_expect == CAP_BUSY);
+
+      // the request, and straight behind it a command the sequence must hold off
+      request = ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 6);
+      request.action = ACTION_RESET;
+      if (domains[0])
+        follower = ring_post(1'b1, 1'b1, 0, REG_COEF_CMD, 32'h2, 6);
+      else
+        follower = ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 6);
+      ring_wait(request);
+      result = ring_result(request, value);
+      if (result != ST_OK) begin
+        bench_error($sformatf("RESET write answered %s", status_name(result)));
+        if (core_reset_pending) begin
+          core_reset_pending = 1'b0;
+          replay_log(0);
+        end
+        for (int b = 0; b < 2; b++)
+          reference.mode[b] = CHECK_STRICT;
+        return;
+      end
+      ring_wait(follower);
+      result = ring_result(follower, value);
+      if (result != ST_BUSY)
+        bench_error($sformatf("%s during a reset sequence answered %s", domains[0] ? "COEF_CMD" : "a second RESET write",
+                              status_name(result)));
+      forever begin
+        reg_access(1'b0, REG_RESET, 32'h0, ACTION_NONE, result, value);
+        if (result == ST_OK && value[3:0] == 4'h0)
+          break;
+        if (result == ST_OK && value[3:0] != domains)
+          bench_error($sformatf("RESET reads %08x during a sequence for %04b", value, domains));
+      end
+
+      if (domains[0]) begin
+        place_core_reset(ctrl_value[3]);
+        if (ctrl_value[3]) begin
+          await_status(32'h8, 32'h8, 20000.0, "bank after a core reset", status);
+          reference.ack_swap(core_cycle);
+        end
+      end else begin
+        for (int b = 0; b < 2; b++)
+          if (domains[b + 1])
+            reference.mode[b] = CHECK_SKIP_ONCE;
+      end
+      if (domains[3])
+        cap_expect = was_busy ? CAP_ABORTED : CAP_IDLE;
+
+      // an access in the first cycle after the sequence ends
+      if (first_access && domains[3]) begin
+        start_capture(result);
+        if (result != ST_OK)
+          bench_error($sformatf("capture start straight after an obs reset answered %s", status_name(result)));
+      end
+      read_status(status);
+      if (status[15] || status[11:8] != 4'h0)
+        bench_error($sformatf("STATUS %08x after a reset sequence", status));
+      if (domains[3] && !first_access && cap_state(status) != cap_expect)
+        bench_error($sformatf("capture state %0d after an obs reset, expected %0d", cap_state(status), cap_expect));
+    endtask
+
+    task test_resets();
+      int        kind;
+      int        result;
+      bit [31:0] value;
+      bit [31:0] status;
+      bit [3:0]  domains;
+      longint    words_before [2];
+      bit        first_access;
+      int        kinds;
+
+      start_up(2047, 1'b0);
+      load_shadow(1'b0, bins_for(2047));
+      swap_banks();
+      load_shadow(1'b0, bins_for(2047));
+      obs_enable = 1'b1;
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      write_ctrl({ctrl_value[3], 3'b111});
+      wait_core(300);
+
+      kinds = 7;
+      for (int iteration = 0; iteration < 16 * kinds; iteration++) begin
+        kind = iteration % kinds;
+        first_access = (iteration / kinds) % 2 == 0;
+
+        // random start state
+        for (int b = 0; b < 2; b++) begin
+          valid_mode[b] = $urandom_range(3, 0) == 0 ? VALID_RANDOM : VALID_ALWAYS;
+          valid_percent[b] = $urandom_range(95, 40);
+        end
+        if ($urandom_range(3, 0) == 0 && cap_expect != CAP_BUSY)
+          start_capture(result);
+        if ($urandom_range(5, 0) == 0) begin
+          write_ctrl({ctrl_value[3:2], 2'($urandom_range(3, 0))});
+          wait_core($urandom_range(60, 0));
+        end
+        words_before[0] = reference.total_matched[0];
+        words_before[1] = reference.total_matched[1];
+
+        if (kind == 0)
+          wait_dac_phase(iteration / kinds, 16);
+        else
+          wait_commit_phase(iteration / kinds, 16);
+        case (kind)
+          0: begin
+            // por_n alone at its minimum length, then a write in the first ring cycle
+            power_on_reset(100.0);
+            for (int attempt = 0; attempt < 8; attempt++) begin
+              reg_access(1'b1, REG_CTRL, {28'd0, 4'b0111}, ACTION_CTRL, result, value);
+              if (result == ST_OK)
+                break;
+              if (result != ST_LOST)
+                bench_error($sformatf("CTRL write after por_n answered %s", status_name(result)));
+            end
+            reg_read(REG_CTRL, value);
+            if (value[3:0] != 4'b0111)
+              bench_error($sformatf("CTRL reads %08x after the write that followed por_n", value));
+          end
+          1: ring_reset(4'b0001, first_access);
+          2: ring_reset(4'b0010, first_access);
+          3: ring_reset(4'b0100, first_access);
+          4: ring_reset(4'b1000, first_access);
+          5: ring_reset(4'b1111, first_access);
+          default: begin
+            // por_n while a ring-requested sequence runs
+            domains = 4'($urandom_range(15, 1));
+            reg_access(1'b1, REG_RESET, {28'd0, domains}, ACTION_RESET, result, value);
+            wait_ring($urandom_range(6, 0));
+            power_on_reset(100.0);
+            for (int attempt = 0; attempt < 8; attempt++) begin
+              reg_access(1'b1, REG_CTRL, {28'd0, 4'b0111}, ACTION_CTRL, result, value);
+              if (result == ST_OK)
+                break;
+            end
+          end
+        endcase
+
+        // traffic must resume on both bands
+        if (ctrl_value[1:0] != 2'b11)
+          write_ctrl({ctrl_value[3], 3'b111});
+        for (int b = 0; b < 2; b++)
+          valid_mode[b] = VALID_ALWAYS;
+        wait_core(240);
+        for (int b = 0; b < 2; b++)
+          if (reference.total_matched[b] < words_before[b] + 8)
+            bench_error($sformatf("band %s: no DAC word after reset kind %0d", b ? "B" : "A", kind));
+      end
+      read_status(status);
+      if (status[15] || status[11:8] != 4'h0)
+        bench_error($sformatf("STATUS %08x at the end", status));
+      drain();
+      check_model_coverage();
+    endtask
+  endclass
+
+  sequences run;
+
+  // WATCHDOG
+  initial begin : watchdog
+    #1;
+    while (watchdog_ns == 0.0)
+      #100;
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin : main
+    real period_ns;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 11.111;
+    void'($urandom(seed));
+    core_ps = longint'(period_ns * 1000.0);
+    for (int b = 0; b < 2; b++) begin
+      dac_offset_ps[b] = longint'($urandom_range(int'(4 * core_ps - 1), 0));
+      in_valid[b] = 1'b0;
+      in_word[b] = '0;
+    end
+    // asynchronous clocks get a period up to 0.8 % off nominal so their phase drifts
+    ring_ps = 50000 + $urandom_range(400, 50);
+    obs_ps = 22222 + $urandom_range(177, 22);
+    obs_base = $urandom;
+    obs_step_inverse = 32'h1;
+    for (int n = 0; n < 5; n++)
+      obs_step_inverse = obs_step_inverse * (32'd2 - OBS_STEP * obs_step_inverse);
+    obs_enable = 1'b1;
+    $display("test %s, seed %0d, periods %0d, %0d, %0d, %0d ps", test_name, seed, core_ps, 4 * core_ps, obs_ps, ring_ps);
+
+    fork
+      run_core_clock();
+      run_dac_clock(0);
+      run_dac_clock(1);
+      run_obs_clock();
+      run_ring_clock();
+    join_none
+
+    run = new();
+    case (test_name)
+      "workload": begin watchdog_ns = 3000000.0; run.test_workload(); end
+      "idle": begin watchdog_ns = 300000.0; run.test_idle(); end
+      "identity": begin watchdog_ns = 300000.0; run.test_identity(); end
+      "backpressure": begin watchdog_ns = 400000.0; run.test_backpressure(); end
+      "ring": begin watchdog_ns = 1500000.0; run.test_ring(); end
+      "capture": begin watchdog_ns = 900000.0; run.test_capture(); end
+      "clock_stop": begin watchdog_ns = 1000000.0; run.test_clock_stop(); end
+      "resets": begin watchdog_ns = 1500000.0; run.test_resets(); end
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("band A: %0d samples in, %0d DAC words checked; band B: %0d in, %0d checked",
+             transfers[0], reference == null ? 0 : reference.total_matched[0],
+             transfers[1], reference == null ? 0 : reference.total_matched[1]);
+    if (reference != null && reference.max_candidates > 1)
+      $display("bank candidates at most %0d", reference.max_candidates);
+    $display("%0d errors", error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
