@@ -5,7 +5,10 @@
     "rtl/dpd_reset_sync.sv",
     "rtl/dpd_icg.sv",
     "rtl/dpd_sram.sv",
-    "rtl/dpd_mult_split.sv",
+    "rtl/dpd_booth_rows.sv",
+    "rtl/dpd_square_rows.sv",
+    "rtl/dpd_csa_tree.sv",
+    "rtl/dpd_mult_rows.sv",
     "rtl/dpd_input_buffer.sv",
     "rtl/dpd_analysis.sv",
     "rtl/dpd_basis.sv",

@@ -28,6 +28,7 @@ module dpd_basis #(
   localparam logic [3:0] ADDRESS_OFFSET = 4'((31 - SLOT0) % 16);
   localparam logic [3:0] OPERAND_OFFSET = 4'((29 - SLOT0) % 16);
   localparam int         RESULT_DELAY   = 7 + LANES;
+  localparam logic [63:0] ROUND_OFFSET  = 64'h8000;   // half of the 2^16 step of the terms
 
   logic [3:0] select_cycle;
   logic [3:0] address_cycle;
@@ -87,17 +88,15 @@ module dpd_basis #(
   // POWER, ENVELOPE BIN AND X|X|^2 MULTIPLIER
   // The squarer of the incoming slot and the x|x|^2 product of the slot
   // before share one multiplier pair on alternate cycles.
-  logic        [16:0] shared_scale_i;
-  logic        [16:0] shared_scale_q;
-  logic        [15:0] shared_source_i;
-  logic        [15:0] shared_source_q;
-  logic signed [24:0] shared_i_low;
-  logic signed [25:0] shared_i_high;
-  logic signed [24:0] shared_q_low;
-  logic signed [25:0] shared_q_high;
-  logic        [31:0] power_next;
-  logic        [15:0] power;            // |x|^2 >> 14
-  logic        [4:0]  bin;
+  logic signed [16:0]    shared_scale_i;
+  logic signed [16:0]    shared_scale_q;
+  logic        [15:0]    shared_source_i;
+  logic        [15:0]    shared_source_q;
+  logic [1:0][31:0]      shared_i;
+  logic [1:0][31:0]      shared_q;
+  logic        [31:0]    power_next;
+  logic        [15:0]    power;            // |x|^2 >> 14
+  logic        [4:0]     bin;
 
   always_comb begin
     if (phase) begin
@@ -113,10 +112,12 @@ module dpd_basis #(
     end
   end
 
-  dpd_mult_split #(.B_WIDTH(17)) u_shared_i (.clk(clk), .a(shared_source_i), .b(shared_scale_i), .low(shared_i_low), .high(shared_i_high));
-  dpd_mult_split #(.B_WIDTH(17)) u_shared_q (.clk(clk), .a(shared_source_q), .b(shared_scale_q), .low(shared_q_low), .high(shared_q_high));
+  dpd_mult_rows #(.A_WIDTH(17), .OFFSET(ROUND_OFFSET)) u_shared_i (.clk(clk), .a(shared_scale_i), .b(shared_source_i), .rows(shared_i));
+  dpd_mult_rows #(.A_WIDTH(17), .OFFSET(ROUND_OFFSET)) u_shared_q (.clk(clk), .a(shared_scale_q), .b(shared_source_q), .rows(shared_q));
 
-  assign power_next = 32'(shared_i_low) + (32'(shared_i_high) <<< 8) + 32'(shared_q_low) + (32'(shared_q_high) <<< 8);
+  // Both squares carry the rounding offset of the x|x|^2 term, so the power
+  // takes it away again.
+  assign power_next = shared_i[0] + shared_i[1] + shared_q[0] + shared_q[1] - 32'(2 * ROUND_OFFSET);
 
   always_ff @(posedge clk) begin
     if (phase) begin
@@ -134,58 +135,59 @@ module dpd_basis #(
 
   assign address = {address_slot, !phase, bin};
 
-  // ROUNDING
-  function automatic logic [15:0] round16(input logic signed [33:0] value);
-    logic signed [33:0] rounded;
-    rounded = value + 34'sd32768;
-    return rounded[31:16];
-  endfunction
-
   // ENVELOPE PRODUCT
-  logic signed [25:0] scaled_low;
-  logic signed [25:0] scaled_high;
-  logic        [33:0] scaled_power;
-  logic        [15:0] power_envelope;
+  logic [1:0][31:0] scaled;
+  logic      [31:0] scaled_power;
+  logic      [15:0] power_envelope;
 
-  dpd_mult_split #(.A_WIDTH(17), .B_SIGNED(1'b0)) u_power_envelope (
+  dpd_mult_rows #(
+    .A_WIDTH  (17),
+    .B_SIGNED (1'b0)
+  ) u_power_envelope (
     .clk  (clk),
     .a    ({1'b0, power}),
     .b    (envelope_hold),
-    .low  (scaled_low),
-    .high (scaled_high)
+    .rows (scaled)
   );
 
-  assign scaled_power = 34'(scaled_low) + (34'(scaled_high) <<< 8);
+  assign scaled_power = scaled[0] + scaled[1];
 
   always_ff @(posedge clk) begin
     power_envelope <= scaled_power[31:16];
   end
 
   // LANE 0 TERMS, X AND X|X|^2
+  logic [31:0] shared_round_i;
+  logic [31:0] shared_round_q;
+
+  assign shared_round_i = shared_i[0] + shared_i[1];
+  assign shared_round_q = shared_q[0] + shared_q[1];
+
   always_ff @(posedge clk) begin
     if (phase) begin
       lane_term[0] <= sample_hold;
     end else begin
-      lane_term[0][31:16] <= round16(34'(shared_i_low) + (34'(shared_i_high) <<< 8));
-      lane_term[0][15:0]  <= round16(34'(shared_q_low) + (34'(shared_q_high) <<< 8));
+      lane_term[0] <= {shared_round_i[31:16], shared_round_q[31:16]};
     end
   end
 
   // LANE 1 TERMS, CROSS-BAND ENVELOPE
-  logic        [15:0] cross_scale;
-  logic signed [24:0] cross_i_low;
-  logic signed [24:0] cross_i_high;
-  logic signed [24:0] cross_q_low;
-  logic signed [24:0] cross_q_high;
+  logic [15:0]      cross_scale;
+  logic [1:0][31:0] cross_i;
+  logic [1:0][31:0] cross_q;
+  logic [31:0]      cross_round_i;
+  logic [31:0]      cross_round_q;
 
   assign cross_scale = phase ? envelope_hold : power_envelope;
 
-  dpd_mult_split #(.B_SIGNED(1'b0)) u_cross_i (.clk(clk), .a(sample_hold[31:16]), .b(cross_scale), .low(cross_i_low), .high(cross_i_high));
-  dpd_mult_split #(.B_SIGNED(1'b0)) u_cross_q (.clk(clk), .a(sample_hold[15:0]),  .b(cross_scale), .low(cross_q_low), .high(cross_q_high));
+  dpd_mult_rows #(.B_SIGNED(1'b0), .OFFSET(ROUND_OFFSET)) u_cross_i (.clk(clk), .a(sample_hold[31:16]), .b(cross_scale), .rows(cross_i));
+  dpd_mult_rows #(.B_SIGNED(1'b0), .OFFSET(ROUND_OFFSET)) u_cross_q (.clk(clk), .a(sample_hold[15:0]),  .b(cross_scale), .rows(cross_q));
+
+  assign cross_round_i = cross_i[0] + cross_i[1];
+  assign cross_round_q = cross_q[0] + cross_q[1];
 
   always_ff @(posedge clk) begin
-    lane_term[1][31:16] <= round16(34'(cross_i_low) + (34'(cross_i_high) <<< 8));
-    lane_term[1][15:0]  <= round16(34'(cross_q_low) + (34'(cross_q_high) <<< 8));
+    lane_term[1] <= {cross_round_i[31:16], cross_round_q[31:16]};
   end
 
   // LANE 2 TERMS, INTERMODULATION
@@ -246,60 +248,81 @@ module dpd_basis #(
     end
 
     // q = a * b
-    logic signed [24:0] ab_ii_low;
-    logic signed [24:0] ab_ii_high;
-    logic signed [24:0] ab_qq_low;
-    logic signed [24:0] ab_qq_high;
-    logic signed [24:0] ab_iq_low;
-    logic signed [24:0] ab_iq_high;
-    logic signed [24:0] ab_qi_low;
-    logic signed [24:0] ab_qi_high;
-    logic        [15:0] product_i;
-    logic        [15:0] product_q;
+    logic [17:0][31:0] ab_rows_i;
+    logic [17:0][31:0] ab_rows_q;
+    logic [2:0][31:0]  ab_reduced_i;
+    logic [2:0][31:0]  ab_reduced_q;
+    logic [2:0][31:0]  ab_i;
+    logic [2:0][31:0]  ab_q;
+    logic [31:0]       ab_round_i;
+    logic [31:0]       ab_round_q;
+    logic [15:0]       product_i;
+    logic [15:0]       product_q;
 
-    dpd_mult_split u_ab_ii (.clk(clk), .a(operand_a[31:16]), .b(operand_b[31:16]), .low(ab_ii_low), .high(ab_ii_high));
-    dpd_mult_split u_ab_qq (.clk(clk), .a(operand_a[15:0]),  .b(operand_b[15:0]),  .low(ab_qq_low), .high(ab_qq_high));
-    dpd_mult_split u_ab_iq (.clk(clk), .a(operand_a[31:16]), .b(operand_b[15:0]),  .low(ab_iq_low), .high(ab_iq_high));
-    dpd_mult_split u_ab_qi (.clk(clk), .a(operand_a[15:0]),  .b(operand_b[31:16]), .low(ab_qi_low), .high(ab_qi_high));
+    dpd_booth_rows #(.OFFSET(ROUND_OFFSET))              u_ab_ii (.a(operand_a[31:16]), .b(operand_b[31:16]), .rows(ab_rows_i[8:0]));
+    dpd_booth_rows #(.NEGATE(1'b1))                      u_ab_qq (.a(operand_a[15:0]),  .b(operand_b[15:0]),  .rows(ab_rows_i[17:9]));
+    dpd_booth_rows #(.OFFSET(ROUND_OFFSET))              u_ab_iq (.a(operand_a[31:16]), .b(operand_b[15:0]),  .rows(ab_rows_q[8:0]));
+    dpd_booth_rows                                       u_ab_qi (.a(operand_a[15:0]),  .b(operand_b[31:16]), .rows(ab_rows_q[17:9]));
+
+    dpd_csa_tree #(.ROWS(18), .OUTPUTS(3)) u_ab_tree_i (.rows(ab_rows_i), .sums(ab_reduced_i));
+    dpd_csa_tree #(.ROWS(18), .OUTPUTS(3)) u_ab_tree_q (.rows(ab_rows_q), .sums(ab_reduced_q));
 
     always_ff @(posedge clk) begin
-      product_i <= round16(34'(ab_ii_low) + (34'(ab_ii_high) <<< 8) - 34'(ab_qq_low) - (34'(ab_qq_high) <<< 8));
-      product_q <= round16(34'(ab_iq_low) + (34'(ab_iq_high) <<< 8) + 34'(ab_qi_low) + (34'(ab_qi_high) <<< 8));
+      ab_i <= ab_reduced_i;
+      ab_q <= ab_reduced_q;
+    end
+
+    assign ab_round_i = ab_i[0] + ab_i[1] + ab_i[2];
+    assign ab_round_q = ab_q[0] + ab_q[1] + ab_q[2];
+
+    always_ff @(posedge clk) begin
+      product_i <= ab_round_i[31:16];
+      product_q <= ab_round_q[31:16];
     end
 
     // q * conj(c)
-    logic signed [24:0] qc_ii_low;
-    logic signed [24:0] qc_ii_high;
-    logic signed [24:0] qc_qq_low;
-    logic signed [24:0] qc_qq_high;
-    logic signed [24:0] qc_qi_low;
-    logic signed [24:0] qc_qi_high;
-    logic signed [24:0] qc_iq_low;
-    logic signed [24:0] qc_iq_high;
+    logic [17:0][31:0] qc_rows_i;
+    logic [17:0][31:0] qc_rows_q;
+    logic [2:0][31:0]  qc_reduced_i;
+    logic [2:0][31:0]  qc_reduced_q;
+    logic [2:0][31:0]  qc_i;
+    logic [2:0][31:0]  qc_q;
+    logic [31:0]       qc_round_i;
+    logic [31:0]       qc_round_q;
 
-    dpd_mult_split u_qc_ii (.clk(clk), .a(product_i), .b(operand_c[31:16]), .low(qc_ii_low), .high(qc_ii_high));
-    dpd_mult_split u_qc_qq (.clk(clk), .a(product_q), .b(operand_c[15:0]),  .low(qc_qq_low), .high(qc_qq_high));
-    dpd_mult_split u_qc_qi (.clk(clk), .a(product_q), .b(operand_c[31:16]), .low(qc_qi_low), .high(qc_qi_high));
-    dpd_mult_split u_qc_iq (.clk(clk), .a(product_i), .b(operand_c[15:0]),  .low(qc_iq_low), .high(qc_iq_high));
+    dpd_booth_rows #(.OFFSET(ROUND_OFFSET))              u_qc_ii (.a(product_i), .b(operand_c[31:16]), .rows(qc_rows_i[8:0]));
+    dpd_booth_rows                                       u_qc_qq (.a(product_q), .b(operand_c[15:0]),  .rows(qc_rows_i[17:9]));
+    dpd_booth_rows #(.OFFSET(ROUND_OFFSET))              u_qc_qi (.a(product_q), .b(operand_c[31:16]), .rows(qc_rows_q[8:0]));
+    dpd_booth_rows #(.NEGATE(1'b1))                      u_qc_iq (.a(product_i), .b(operand_c[15:0]),  .rows(qc_rows_q[17:9]));
+
+    dpd_csa_tree #(.ROWS(18), .OUTPUTS(3)) u_qc_tree_i (.rows(qc_rows_i), .sums(qc_reduced_i));
+    dpd_csa_tree #(.ROWS(18), .OUTPUTS(3)) u_qc_tree_q (.rows(qc_rows_q), .sums(qc_reduced_q));
 
     always_ff @(posedge clk) begin
-      lane_term[2][31:16] <= round16(34'(qc_ii_low) + (34'(qc_ii_high) <<< 8) + 34'(qc_qq_low) + (34'(qc_qq_high) <<< 8));
-      lane_term[2][15:0]  <= round16(34'(qc_qi_low) + (34'(qc_qi_high) <<< 8) - 34'(qc_iq_low) - (34'(qc_iq_high) <<< 8));
+      qc_i <= qc_reduced_i;
+      qc_q <= qc_reduced_q;
+    end
+
+    assign qc_round_i = qc_i[0] + qc_i[1] + qc_i[2];
+    assign qc_round_q = qc_q[0] + qc_q[1] + qc_q[2];
+
+    always_ff @(posedge clk) begin
+      lane_term[2] <= {qc_round_i[31:16], qc_round_q[31:16]};
     end
   end
 
   // LANE 3 TERMS, SECOND ORDER
   if (LANES >= 4) begin : gen_second_order
-    logic        [15:0] power_late;
-    logic        [15:0] envelope_late;
-    logic        [15:0] envelope_later;
-    logic        [31:0] cross_late;
-    logic        [31:0] source;
-    logic        [15:0] scale;
-    logic signed [24:0] second_i_low;
-    logic signed [24:0] second_i_high;
-    logic signed [24:0] second_q_low;
-    logic signed [24:0] second_q_high;
+    logic [15:0]      power_late;
+    logic [15:0]      envelope_late;
+    logic [15:0]      envelope_later;
+    logic [31:0]      cross_late;
+    logic [31:0]      source;
+    logic [15:0]      scale;
+    logic [1:0][31:0] second_i;
+    logic [1:0][31:0] second_q;
+    logic [31:0]      second_round_i;
+    logic [31:0]      second_round_q;
 
     always_ff @(posedge clk) begin
       if (phase) begin
@@ -313,12 +336,14 @@ module dpd_basis #(
     assign source = phase ? lane_term[0] : cross_late;
     assign scale  = phase ? power_late : envelope_later;
 
-    dpd_mult_split #(.B_SIGNED(1'b0)) u_second_i (.clk(clk), .a(source[31:16]), .b(scale), .low(second_i_low), .high(second_i_high));
-    dpd_mult_split #(.B_SIGNED(1'b0)) u_second_q (.clk(clk), .a(source[15:0]),  .b(scale), .low(second_q_low), .high(second_q_high));
+    dpd_mult_rows #(.B_SIGNED(1'b0), .OFFSET(ROUND_OFFSET)) u_second_i (.clk(clk), .a(source[31:16]), .b(scale), .rows(second_i));
+    dpd_mult_rows #(.B_SIGNED(1'b0), .OFFSET(ROUND_OFFSET)) u_second_q (.clk(clk), .a(source[15:0]),  .b(scale), .rows(second_q));
+
+    assign second_round_i = second_i[0] + second_i[1];
+    assign second_round_q = second_q[0] + second_q[1];
 
     always_ff @(posedge clk) begin
-      lane_term[3][31:16] <= round16(34'(second_i_low) + (34'(second_i_high) <<< 8));
-      lane_term[3][15:0]  <= round16(34'(second_q_low) + (34'(second_q_high) <<< 8));
+      lane_term[3] <= {second_round_i[31:16], second_round_q[31:16]};
     end
   end
 

@@ -109,9 +109,7 @@ module dpd_core #(
   logic [1:0]            subband_valid;
   logic [1:0]            fifo_write;
 
-  dpd_input_buffer #(
-    .ENVELOPE_CYCLE (SLOT0 - 2)
-  ) u_buffer_a (
+  dpd_input_buffer u_buffer_a (
     .core_clk    (core_clk),
     .clk         (band_gclk[0]),
     .rst_n       (core_rst_n),
@@ -126,13 +124,10 @@ module dpd_core #(
     .fifo_write  (fifo_write[0]),
     .samples     (samples[0]),
     .handoff     (handoff[0]),
-    .envelope    (envelope[0]),
     .busy        (busy[0])
   );
 
-  dpd_input_buffer #(
-    .ENVELOPE_CYCLE (SLOT0 - 2)
-  ) u_buffer_b (
+  dpd_input_buffer u_buffer_b (
     .core_clk    (core_clk),
     .clk         (band_gclk[1]),
     .rst_n       (core_rst_n),
@@ -147,26 +142,21 @@ module dpd_core #(
     .fifo_write  (fifo_write[1]),
     .samples     (samples[1]),
     .handoff     (handoff[1]),
-    .envelope    (envelope[1]),
     .busy        (busy[1])
   );
 
-  for (genvar b = 0; b < 2; b++) begin : gen_band
-    // Band B runs eight cycles behind band A, so each band's subband
-    // samples stay valid until its last slot has read them.
-    dpd_analysis #(
-      .DELAY (8 * b)
-    ) u_analysis (
-      .clk           (band_gclk[b]),
-      .core_clk      (core_clk),
-      .rst_n         (core_rst_n),
-      .frame_cycle   (frame_cycle),
-      .samples       (samples[b]),
-      .handoff       (handoff[b]),
-      .subband       (subband[b]),
-      .subband_valid (subband_valid[b])
-    );
-  end
+  dpd_analysis u_analysis (
+    .core_clk      (core_clk),
+    .band_clk      (band_gclk),
+    .clk           (lanes_clk),
+    .rst_n         (core_rst_n),
+    .frame_cycle   (frame_cycle),
+    .samples       (samples),
+    .handoff       (handoff),
+    .subband       (subband),
+    .subband_valid (subband_valid),
+    .envelope      (envelope)
+  );
 
   // BASIS GENERATOR
   logic [LANES:0][8:0]   lane_address;
@@ -211,6 +201,7 @@ module dpd_core #(
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     localparam int NEXT = lane + 1;
     localparam int DATA = 64 * lane;
+    localparam bit FIRST_PARITY = 1'((SLOT0 + 5 + lane) % 2);   // parity of edge e0 + 5 + lane
 
     dpd_lane #(
       .SUM_WIDTH (SUM_WIDTH)
@@ -226,6 +217,7 @@ module dpd_core #(
       .read_out       (lane_read[NEXT]),
       .bank_out       (lane_bank[NEXT]),
       .term           (lane_term[lane]),
+      .first_term     (frame_cycle[0] == FIRST_PARITY),
       .sum_in_i       (lane_sum_i[lane]),
       .sum_in_q       (lane_sum_q[lane]),
       .sum_out_i      (lane_sum_i[NEXT]),
@@ -259,18 +251,16 @@ module dpd_core #(
   // SYNTHESIS BANKS
   logic [1:0][31:0] fifo_data;
 
-  for (genvar b = 0; b < 2; b++) begin : gen_synthesis
-    dpd_synthesis u_synthesis (
-      .clk        (band_gclk[b]),
-      .core_clk   (core_clk),
-      .rst_n      (core_rst_n),
-      .result     (result),
-      .load       (synthesis_load[b]),
-      .subband    (synthesis_subband),
-      .fifo_write (fifo_write[b]),
-      .fifo_data  (fifo_data[b])
-    );
-  end
+  dpd_synthesis u_synthesis (
+    .core_clk   (core_clk),
+    .band_clk   (band_gclk),
+    .rst_n      (core_rst_n),
+    .result     (result),
+    .load       (synthesis_load),
+    .subband    (synthesis_subband),
+    .fifo_write (fifo_write),
+    .fifo_data  (fifo_data)
+  );
 
   assign fifo_wr_a   = fifo_write[0];
   assign fifo_wr_b   = fifo_write[1];

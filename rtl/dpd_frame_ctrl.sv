@@ -72,8 +72,8 @@ module dpd_frame_ctrl #(
 
   // BAND GATES AND QUIESCE
   // A band gate stays open while the band may accept, for two edges after its
-  // last transfer to finish the envelope sum, and while any reserved word is
-  // not yet written to the FIFO. Ready waits for the gate to open.
+  // last transfer, and while any reserved word is not yet written to the FIFO.
+  // Ready waits for the gate to open.
   logic [1:0] ready_late;
 
   assign run = band_on_sync & ~hold_sync;

@@ -17,6 +17,7 @@ module dpd_lane #(
 
   // TERMS AND SUMS
   input  logic [31:0]                 term,
+  input  logic                        first_term,     // term-2L product enters the pair register
   input  logic signed [SUM_WIDTH-1:0] sum_in_i,
   input  logic signed [SUM_WIDTH-1:0] sum_in_q,
   output logic signed [SUM_WIDTH-1:0] sum_out_i,
@@ -107,43 +108,60 @@ module dpd_lane #(
     coefficient <= bank_data ? port1_data[1] : port1_data[0];
   end
 
-  // COMPLEX MULTIPLY, PARTIAL PRODUCTS
-  logic signed [15:0] term_i;
-  logic signed [15:0] term_q;
-  logic signed [24:0] ii_low;
-  logic signed [24:0] qq_low;
-  logic signed [24:0] iq_low;
-  logic signed [24:0] qi_low;
-  logic signed [24:0] ii_high;
-  logic signed [24:0] qq_high;
-  logic signed [24:0] iq_high;
-  logic signed [24:0] qi_high;
+  // COMPLEX MULTIPLY, CARRY-SAVE ROWS
+  localparam int PRODUCT_WIDTH = 34;    // two products of one term pair
+  localparam int PRODUCT_ROWS  = 3;
+
+  logic signed [15:0]                           term_i;
+  logic signed [15:0]                           term_q;
+  logic [17:0][PRODUCT_WIDTH-1:0]               rows_i;
+  logic [17:0][PRODUCT_WIDTH-1:0]               rows_q;
+  logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0]   reduced_i;
+  logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0]   reduced_q;
+  logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0]   partial_i;
+  logic [PRODUCT_ROWS-1:0][PRODUCT_WIDTH-1:0]   partial_q;
 
   assign term_i = term[31:16];
   assign term_q = term[15:0];
 
-  dpd_mult_split u_mult_ii (.clk(clk), .a(term_i), .b(coefficient[31:16]), .low(ii_low), .high(ii_high));
-  dpd_mult_split u_mult_qq (.clk(clk), .a(term_q), .b(coefficient[15:0]),  .low(qq_low), .high(qq_high));
-  dpd_mult_split u_mult_iq (.clk(clk), .a(term_i), .b(coefficient[15:0]),  .low(iq_low), .high(iq_high));
-  dpd_mult_split u_mult_qi (.clk(clk), .a(term_q), .b(coefficient[31:16]), .low(qi_low), .high(qi_high));
+  dpd_booth_rows #(.WIDTH(PRODUCT_WIDTH))               u_rows_ii (.a(term_i), .b(coefficient[31:16]), .rows(rows_i[8:0]));
+  dpd_booth_rows #(.WIDTH(PRODUCT_WIDTH), .NEGATE(1'b1)) u_rows_qq (.a(term_q), .b(coefficient[15:0]),  .rows(rows_i[17:9]));
+  dpd_booth_rows #(.WIDTH(PRODUCT_WIDTH))               u_rows_iq (.a(term_i), .b(coefficient[15:0]),  .rows(rows_q[8:0]));
+  dpd_booth_rows #(.WIDTH(PRODUCT_WIDTH))               u_rows_qi (.a(term_q), .b(coefficient[31:16]), .rows(rows_q[17:9]));
 
-  // COMPLEX MULTIPLY, FINAL ADD
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
-  logic signed [32:0] pair_i;
-  logic signed [32:0] pair_q;
+  dpd_csa_tree #(.ROWS(18), .WIDTH(PRODUCT_WIDTH), .OUTPUTS(PRODUCT_ROWS)) u_tree_i (.rows(rows_i), .sums(reduced_i));
+  dpd_csa_tree #(.ROWS(18), .WIDTH(PRODUCT_WIDTH), .OUTPUTS(PRODUCT_ROWS)) u_tree_q (.rows(rows_q), .sums(reduced_q));
 
   always_ff @(posedge clk) begin
-    product_i <= 33'(ii_low) + (33'(ii_high) <<< 8) - 33'(qq_low) - (33'(qq_high) <<< 8);
-    product_q <= 33'(iq_low) + (33'(iq_high) <<< 8) + 33'(qi_low) + (33'(qi_high) <<< 8);
+    partial_i <= reduced_i;
+    partial_q <= reduced_q;
   end
 
-  // TERM PAIR AND PARTIAL SUM
+  // TERM PAIR
+  // The pair register takes the first product alone and adds the second one
+  // to it a cycle later, so it holds the pair sum at the partial-sum edge.
+  logic signed [PRODUCT_WIDTH-1:0]              pair_i;
+  logic signed [PRODUCT_WIDTH-1:0]              pair_q;
+  logic [PRODUCT_ROWS:0][PRODUCT_WIDTH-1:0]     pair_rows_i;
+  logic [PRODUCT_ROWS:0][PRODUCT_WIDTH-1:0]     pair_rows_q;
+  logic [1:0][PRODUCT_WIDTH-1:0]                pair_sum_i;
+  logic [1:0][PRODUCT_WIDTH-1:0]                pair_sum_q;
+
+  assign pair_rows_i = {first_term ? PRODUCT_WIDTH'(0) : pair_i, partial_i};
+  assign pair_rows_q = {first_term ? PRODUCT_WIDTH'(0) : pair_q, partial_q};
+
+  dpd_csa_tree #(.ROWS(PRODUCT_ROWS + 1), .WIDTH(PRODUCT_WIDTH)) u_pair_i (.rows(pair_rows_i), .sums(pair_sum_i));
+  dpd_csa_tree #(.ROWS(PRODUCT_ROWS + 1), .WIDTH(PRODUCT_WIDTH)) u_pair_q (.rows(pair_rows_q), .sums(pair_sum_q));
+
   always_ff @(posedge clk) begin
-    pair_i    <= product_i;
-    pair_q    <= product_q;
-    sum_out_i <= SUM_WIDTH'(pair_i) + SUM_WIDTH'(product_i) + sum_in_i;
-    sum_out_q <= SUM_WIDTH'(pair_q) + SUM_WIDTH'(product_q) + sum_in_q;
+    pair_i <= pair_sum_i[0] + pair_sum_i[1];
+    pair_q <= pair_sum_q[0] + pair_sum_q[1];
+  end
+
+  // PARTIAL SUM
+  always_ff @(posedge clk) begin
+    sum_out_i <= SUM_WIDTH'(pair_i) + sum_in_i;
+    sum_out_q <= SUM_WIDTH'(pair_q) + sum_in_q;
   end
 
 endmodule
