@@ -1,6 +1,6 @@
 // Core clock side of the predistorter, from the band inputs to the FIFO write ports.
 module dpd_core #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,6 +1,6 @@
 // Heuchera-DPD dual-band subband predistorter.
 module heuchera_dpd #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   // CLOCKS AND RESET
   input  logic        core_clk,
