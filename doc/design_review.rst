@@ -1,0 +1,134 @@
+Heuchera-DPD design review
+==========================
+
+The plan was checked against the requirements, the SRAM's LEF and Liberty
+and its own budgets by working concrete failing cases through it. Findings
+R1 to R8 were raised against the first plan and S1 to S4 against the plan
+with those fixes in. Each row gives the case, the fix and the test or run that
+covers it. The status column names the runs that have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A bank swap at one cycle for all lanes puts some terms of a subband
+       sample on the old bank, because its reads span ``LANES + 1`` cycles
+       and frames overlap in the lanes.
+     - high
+     - A bank bit per lane, loaded by lane 0 with slot 0's first address at
+       frame edge 7 and passed down the lanes with the address. The
+       acknowledgement is the last lane's bit.
+     - test=ring, swap at every cycle of the frame, bit-exact
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - R2
+     - A critically sampled 16-tap bank with a windowed-sinc prototype
+       rebuilds the band at about 10 dB SNR with identity coefficients, and a
+       model that copies the bank hides it.
+     - high
+     - The prototype is chosen for reconstruction (44.1 dB in the fixed-point
+       model, 24.6 dB adjacent-subband rejection). The rates leave no room
+       for oversampling.
+     - test=identity, fails below 40.0 dB
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3), 43.5 to 43.9 dB
+   * - R3
+     - Capture 2 started with obs_clk stopped reports capture 1's done, and
+       a read just after obs_clk starts hits the word being written.
+     - medium
+     - The capture state lives in the ring domain with start, done and abort
+       toggles. Reads are served only in DONE.
+     - test=capture, back-to-back captures, a read before obs_clk starts, a
+       stop in mid-capture
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - R4
+     - A band gate closing while ``in_X_ready`` is high or frozen loses
+       transfers that complete at the port.
+     - high
+     - Ready, accept logic and credit run on the ungated clock. Ready falls
+       first, and the gate closes only after the band has drained.
+     - test=clock_stop, band off in a source gap with a partial block held
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - R5
+     - The centre band is 837 um, not 880, and at ``LANES = 4`` four macros
+       with 60 um channels need 3032 um against a 2987 um core.
+     - medium
+     - Centre band ``H - 1429.6`` um. Channels sized by the pins that face
+       them. Core width is the larger of the utilization and row widths.
+     - CI floorplan check at the built ``LANES = 2`` and once at
+       ``LANES = 4``
+     - not yet run
+   * - R6
+     - ``addr1[8:7]`` and ``addr1[6:2]`` are not on the edge that faces the
+       lane, and every address pin has a 0.04 ns slew limit that no hd cell
+       meets.
+     - medium
+     - Subband bits from a slot counter copy beside ``addr1[8:7]``, other
+       bits registered in the side gap with a corridor. The pins are held to
+       the SDC's ``max_transition``, with the reason in the sign-off
+       configuration.
+     - placed-timing run record, coefficient address and read-data paths at
+       ss
+     - not yet run
+   * - R7
+     - With both bands off the basis-and-lanes gate stays open, so idle power
+       is 18 to 23% of full load against the 15% target.
+     - medium
+     - That gate opens only while a block is in the basis or lane pipeline
+       (or a swap is pending, S4).
+     - test=idle, and the idle-power script on the final netlist
+     - test=idle passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3), power script not yet run
+   * - R8
+     - A core reset alone clears the FIFO read pointer at a random daca_clk
+       phase, and the DAC can take a mixed word with valid high.
+     - medium
+     - The read side stops on its own clock, with valid 0, before any
+       partner reset is asserted (S1), and its own reset clears valid.
+     - test=resets, core, daca and dacb alone at 16 phases of the band clock
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - S1
+     - A ring-requested reset of one domain clears the FIFO or capture
+       memory as a whole, so flops of a running partner are cleared
+       asynchronously.
+     - high
+     - The partner stops its port synchronously and acknowledges before the
+       target's reset is asserted. Only ``por_n``, or a reset set that
+       holds both domains of a FIFO, clears both sides
+       asynchronously.
+     - test=resets, each domain alone in mid-traffic with an access in the
+       first cycle after
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - S2
+     - After an aborted capture the done and start toggles match, so the next
+       capture reports done before it is written.
+     - medium
+     - The writer is cleared on the free-running obs side with an abort
+       toggle, the ring takes toggle references at each start, and a start
+       while BUSY is refused.
+     - test=capture, stop in mid-capture followed by a clean capture
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - S3
+     - The latency table left out two cycles, so ``LANES = 4`` exceeded the
+       12-cycle limit.
+     - high
+     - The table was recounted by clock edge, with the address register
+       driving the macro and the term pair and previous partial sum added in
+       one register: ``7 + LANES`` cycles, 10 at ``LANES = 3`` and 11 at
+       ``LANES = 4``. The squarer starts one edge earlier, so counted from
+       the slot select register it is 12 at ``LANES = 4``, still within the
+       limit.
+     - test=workload at ``LANES = 2``, 3 and 4, bit-exact against the model
+     - passed at ``LANES = 2``, 3 and 4 on the RTL (Verilator, seeds 1 to 3)
+   * - S4
+     - A bank swap requested with the radio idle is never acknowledged,
+       because the basis-and-lanes gate stays closed.
+     - medium
+     - The gate stays open from a pending swap until its acknowledgement, and
+       the slot 0 event comes from the ungated frame counter.
+     - test=ring, swap with both bands off
+     - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
