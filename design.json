@@ -48,7 +48,8 @@
       "+test=identity",
       "+test=ring",
       "+test=capture",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -172,6 +172,7 @@ package dpd_model_pkg;
     bit [31:0]      stream [2][$];   // output words not yet consumed
     longint         produced [2];    // words produced since the last core reset
     int             unknown_reads;   // coefficient reads of words never written
+    longint         saturated [2];   // lane sums clipped low, high
 
     function new(int lane_count, dpd_coef_memory memory);
       lanes = lane_count;
@@ -198,6 +199,7 @@ package dpd_model_pkg;
         other.produced[b] = produced[b];
       end
       other.unknown_reads = unknown_reads;
+      other.saturated = saturated;
       return other;
     endfunction
 
@@ -252,6 +254,13 @@ package dpd_model_pkg;
       term[7] = round_scale(term[2], other_envelope);
     endfunction
 
+    function void count_saturation(longint value);
+      if (value < -32768)
+        saturated[0]++;
+      if (value > 32767)
+        saturated[1]++;
+    endfunction
+
     // One subband sample through the lanes
     function cplx_t lane_sum(int band_index, block_t x, int k, longint other_envelope, bit bank);
       cplx_t  term [2 * MAX_LANES];
@@ -271,6 +280,8 @@ package dpd_model_pkg;
         acc.i += term[j].i * c.i - term[j].q * c.q;
         acc.q += term[j].i * c.q + term[j].q * c.i;
       end
+      count_saturation(round_shift(acc.i, 14));
+      count_saturation(round_shift(acc.q, 14));
       return make_cplx(sat16(round_shift(acc.i, 14)), sat16(round_shift(acc.q, 14)));
     endfunction
 

@@ -34,12 +34,18 @@ package dpd_tb_pkg;
   class dpd_source;
     int     amplitude;
     bit     filtered;
+    bit     stepped;
+    int     step_left;
+    longint level_i;
+    longint level_q;
     longint white_i [7];
     longint white_q [7];
 
     function new(int peak, bit band_limited);
       amplitude = peak;
       filtered = band_limited;
+      stepped = 1'b0;
+      step_left = 0;
       foreach (white_i[n]) begin
         white_i[n] = 0;
         white_q[n] = 0;
@@ -50,12 +56,28 @@ package dpd_tb_pkg;
       return longint'($urandom_range(2 * amplitude, 0)) - amplitude;
     endfunction
 
-    // Uniform noise, or noise through a 7-tap triangular lowpass (gain 16)
+    // Level near full scale, either sign, held for 6 to 40 samples
+    function longint step_level();
+      longint level;
+      level = amplitude - $urandom_range(2000, 0);
+      return $urandom_range(1, 0) ? level : -level;
+    endfunction
+
+    // Uniform noise, noise through a 7-tap triangular lowpass (gain 16), or steps
     function cplx_t next();
       longint acc_i;
       longint acc_q;
       int     weight;
 
+      if (stepped) begin
+        if (step_left == 0) begin
+          step_left = $urandom_range(40, 6);
+          level_i = step_level();
+          level_q = step_level();
+        end
+        step_left--;
+        return make_cplx(level_i, level_q);
+      end
       if (!filtered)
         return make_cplx(uniform(), uniform());
       for (int n = 6; n > 0; n--) begin

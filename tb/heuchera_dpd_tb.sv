@@ -102,6 +102,10 @@ module heuchera_dpd_tb;
   localparam int ACTION_RESET   = 2;
   localparam int ACTION_CAPTURE = 3;
 
+  localparam int COEF_RANDOM   = 0;
+  localparam int COEF_IDENTITY = 1;
+  localparam int COEF_STRONG   = 2;
+
 
   // RUN SETTINGS
   string  test_name;
@@ -181,6 +185,27 @@ module heuchera_dpd_tb;
       #(ns(ring_ps - ring_ps / 2));
     end
   endtask
+
+  // POWER-ON RESET
+  // por_n is written only by this process. Verilator orders combinational logic without
+  // the writes made inside class methods, so a por_n driven from the sequences class
+  // reached the gates behind it (arst_n = por_n && !request) only at a later clock edge.
+  // The fall is kept 7 ps off every clock edge, so no bench monitor samples in the same
+  // time step as the asynchronous clear.
+  real    por_low_ns = 0.0;
+  longint por_requests = 0;
+  longint por_pulses = 0;
+
+  initial begin : por_driver
+    forever begin
+      wait (por_requests != por_pulses);
+      #0.007;
+      por_n = 1'b0;
+      por_pulses = por_requests;
+      #(por_low_ns);
+      por_n = 1'b1;
+    end
+  end
 
   // CORE CYCLE COUNT
   longint core_cycle = 0;
@@ -536,6 +561,7 @@ module heuchera_dpd_tb;
   int         cap_expect = 0;
   longint     cap_commit_obs = 0;
   real        last_commit_time = 0.0;
+  real        ring_fall_time = 0.0;
 
   function automatic ring_packet ring_post(bit request, bit write, int hop, bit [7:0] address, bit [31:0] data, int length);
     ring_packet packet;
@@ -656,6 +682,7 @@ module heuchera_dpd_tb;
     ring_in_data = hist_data[slot];
     ring_in_frame = hist_frame[slot];
     ring_index = n + 1;
+    ring_fall_time = $realtime;
   end
 
   // SEQUENCES
@@ -846,18 +873,36 @@ module heuchera_dpd_tb;
       reg_read(REG_COEF_DATA, value);
     endtask
 
-    // Identity (term 0 = 1.0) or random words for every address the stimulus can reach
-    task load_shadow(bit identity, int bin_count);
+    // Words near full scale on term 0 and small ones elsewhere, so that
+    // full-scale steps drive the lane sum into saturation in both directions
+    function bit [31:0] strong_coefficient(int lane, int term_bit);
+      int i_part;
+      int q_part;
+      if (lane == 0 && term_bit == 0) begin
+        i_part = 28672 + $urandom_range(4095, 0);
+        if ($urandom_range(1, 0))
+          i_part = -i_part;
+        q_part = $urandom_range(4095, 0) - 2048;
+      end else begin
+        i_part = $urandom_range(8191, 0) - 4096;
+        q_part = $urandom_range(8191, 0) - 4096;
+      end
+      return {16'(i_part), 16'(q_part)};
+    endfunction
+
+    // Identity (term 0 = 1.0), random or strong words for every address the stimulus can reach
+    task load_shadow(int kind, int bin_count);
       bit [31:0] value;
       for (int lane = 0; lane < lanes; lane++)
         for (int b = 0; b < 2; b++)
           for (int k = 0; k < 4; k++)
             for (int term_bit = 0; term_bit < 2; term_bit++)
               for (int bin = 0; bin < bin_count; bin++) begin
-                if (identity)
-                  value = (lane == 0 && term_bit == 0) ? 32'h4000_0000 : 32'h0;
-                else
-                  value = random_coefficient(lane, term_bit);
+                case (kind)
+                  COEF_IDENTITY: value = (lane == 0 && term_bit == 0) ? 32'h4000_0000 : 32'h0;
+                  COEF_STRONG: value = strong_coefficient(lane, term_bit);
+                  default: value = random_coefficient(lane, term_bit);
+                endcase
                 write_coefficient(lane, coef_address(b, k, term_bit, bin), value);
               end
     endtask
@@ -877,11 +922,10 @@ module heuchera_dpd_tb;
       write_ctrl({ctrl_value[3:2], band_b, band_a});
     endtask
 
-    // The fall is kept 7 ps off every clock edge, so no bench monitor samples
-    // in the same time step as the asynchronous clear.
     task power_on_reset(real length_ns);
-      #0.007;
-      por_n = 1'b0;
+      por_low_ns = length_ns;
+      por_requests++;
+      wait (por_pulses == por_requests);
       if (reference != null) begin
         for (int b = 0; b < 2; b++) begin
           reference.match(b, core_cycle);
@@ -905,8 +949,7 @@ module heuchera_dpd_tb;
       end
       ctrl_value = 4'h0;
       cap_expect = CAP_IDLE;
-      #(length_ns);
-      por_n = 1'b1;
+      wait (por_n);
     endtask
 
     // Read ID after por_n; the first packets may be lost while the ring leaves reset
@@ -1036,7 +1079,7 @@ module heuchera_dpd_tb;
       // full scale, so every bin, bin saturation and the larger basis products are exercised
       peak = 32767;
       start_up(peak, 1'b0);
-      load_shadow(1'b0, bins_for(peak));
+      load_shadow(COEF_RANDOM, bins_for(peak));
       swap_banks();
       for (int b = 0; b < 2; b++)
         valid_mode[b] = VALID_ALWAYS;
@@ -1069,13 +1112,37 @@ module heuchera_dpd_tb;
       check_model_coverage();
     endtask
 
+    // TEST: SATURATION
+    // Full-scale steps through strong coefficients clip the lane sums. The synthesis
+    // bank output stays inside the 16-bit range next to a step, so a wrong clip value
+    // reaches the DAC words there.
+    task test_saturation();
+      longint clipped [2];
+
+      start_up(32767, 1'b0);
+      for (int b = 0; b < 2; b++)
+        source[b].stepped = 1'b1;
+      load_shadow(COEF_STRONG, bins_for(32767));
+      swap_banks();
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      set_bands(1'b1, 1'b1);
+      wait_core(2400);
+      drain();
+      check_model_coverage();
+      clipped = reference.candidate[0].model.saturated;
+      $display("lane sums clipped: %0d low, %0d high", clipped[0], clipped[1]);
+      if (clipped[0] < 20 || clipped[1] < 20)
+        bench_error($sformatf("bench: only %0d low and %0d high clipped lane sums", clipped[0], clipped[1]));
+    endtask
+
     // TEST: IDLE
     task test_idle();
       bit [31:0] status;
       real       from_ns;
 
       start_up(2047, 1'b0);
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       swap_banks();
       for (int b = 0; b < 2; b++)
         valid_mode[b] = VALID_ALWAYS;
@@ -1123,7 +1190,7 @@ module heuchera_dpd_tb;
 
       peak = 2047;
       start_up(peak, 1'b1);
-      load_shadow(1'b1, bins_for(peak));
+      load_shadow(COEF_IDENTITY, bins_for(peak));
       swap_banks();
       keep_input = 1'b1;
       reference.keep_delivered = 1'b1;
@@ -1167,7 +1234,7 @@ module heuchera_dpd_tb;
       bit     stalled;
 
       start_up(2047, 1'b0);
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       swap_banks();
       set_bands(1'b1, 1'b1);
       for (int b = 0; b < 2; b++)
@@ -1352,9 +1419,9 @@ module heuchera_dpd_tb;
         bench_error($sformatf("coefficient command 11 changed COEF_DATA to %08x", value));
 
       // both banks, then readback of a sample of words
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       swap_banks();
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       for (int n = 0; n < 12; n++) begin
         lane = $urandom_range(lanes - 1, 0);
         address = coef_address($urandom_range(1, 0), $urandom_range(3, 0), $urandom_range(1, 0), 0);
@@ -1526,6 +1593,127 @@ module heuchera_dpd_tb;
         bench_error($sformatf("capture after an abort ended in state %0d", state));
       check_capture(0, 16, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
       check_capture(1016, 8, cap_commit_obs - 2, cap_commit_obs + 16, done_time, origin);
+
+      // stops aimed at the edge that writes word 1023
+      stop_sweep();
+    endtask
+
+    // Outcomes of the aimed stops, judged in a function of their own. Verilator
+    // 5.046 folded these counters to their starting zeros in code after the loop.
+    int stops_aborted;
+    int stops_completed;
+    int stops_exact;
+
+    function void check_stop_sweep();
+      $display("aimed stops: %0d aborted, %0d completed, %0d on the last word", stops_aborted, stops_completed, stops_exact);
+      if (stops_aborted == 0 || stops_completed == 0 || stops_exact == 0)
+        bench_error("bench: the aimed stops did not straddle the end of a capture");
+    endfunction
+
+    // Count of the first obs_clk rising edge after time t, with obs_clk running
+    function longint obs_edge_after(real t);
+      longint last;
+      real    period;
+      last = obs_edge_time.exists(obs_count) ? obs_count : obs_count - 1;
+      period = real'(obs_ps) / 1000.0;
+      return last + longint'($floor((t - obs_edge_time[last]) / period)) + 1;
+    endfunction
+
+    // A register write posted just after a falling ring_clk edge changes the
+    // register at the rising edge 7.5 ring periods later. The stop request then
+    // takes three obs_clk edges (two synchroniser stages and the gate enable),
+    // and the writer sees the closed gate at the fourth. A stop seen exactly at
+    // the edge that would write word 1023 must abort the capture.
+    function longint stop_edge_of(real post_time);
+      return obs_edge_after(post_time + 7.5 * real'(ring_ps) / 1000.0) + 3;
+    endfunction
+
+    // Whether a ring write can stop the capture at last + offset once obs_clk has
+    // skipped the given number of pulses. Ring commits fall on one grid, so for
+    // some ratios of the two periods no start and stop pair reaches the wanted
+    // edge, and a short obs_clk pause moves the end of the capture instead.
+    function bit stop_reachable(longint last, int offset, int skipped);
+      real    ring_ns;
+      real    post_time;
+      longint reached;
+      ring_ns = real'(ring_ps) / 1000.0;
+      post_time = ring_fall_time + ring_ns;
+      while (post_time < $realtime + (skipped + 2) * real'(obs_ps) / 1000.0)
+        post_time += ring_ns;
+      for (int n = 0; n < 2000; n++) begin
+        reached = stop_edge_of(post_time + n * ring_ns) - skipped;
+        if (reached >= last + offset)
+          return reached == last + offset;
+      end
+      return 1'b0;
+    endfunction
+
+    task stop_sweep();
+      int        offsets [4];
+      int        result;
+      int        state;
+      int        skipped;
+      bit [31:0] value;
+      bit [31:0] status;
+      real       done_time;
+      longint    origin;
+      longint    last_edge;
+      longint    stop_edge;
+
+      offsets = '{0, -1, 0, 1};
+      stops_aborted = 0;
+      stops_completed = 0;
+      stops_exact = 0;
+      foreach (offsets[n]) begin
+        @(negedge ring_clk);
+        #1;
+        start_capture(result);
+        if (result != ST_OK)
+          bench_error($sformatf("capture start before an aimed stop answered %s", status_name(result)));
+        last_edge = obs_edge_after(last_commit_time + 1.5 * real'(ring_ps) / 1000.0) + 2 + 1024;
+
+        // pause obs_clk for 0 to 2 pulses while the capture runs
+        while (obs_count < last_edge - 1000)
+          @(negedge ring_clk);
+        @(posedge obs_clk);
+        #1;
+        skipped = 0;
+        while (skipped < 2 && !stop_reachable(last_edge, offsets[n], skipped))
+          skipped++;
+        if (skipped > 0) begin
+          obs_enable = 1'b0;
+          #(real'(skipped * obs_ps) / 1000.0);
+          obs_enable = 1'b1;
+        end
+
+        while (obs_count < last_edge - 40)
+          @(negedge ring_clk);
+        do begin
+          @(negedge ring_clk);
+          #1;
+          stop_edge = stop_edge_of($realtime - 1.0);
+        end while (stop_edge < last_edge + offsets[n]);
+        if (stop_edge == last_edge)
+          stops_exact++;
+        write_ctrl(4'b0000);
+        await_capture(60000.0, state, done_time);
+        cap_expect = state;
+        if (state == CAP_DONE) begin
+          stops_completed++;
+          check_capture(1016, 8, cap_commit_obs - 2, cap_commit_obs + 16 + skipped, done_time, origin);
+        end else if (state == CAP_ABORTED) begin
+          stops_aborted++;
+          reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+          if (result != ST_REFUSED)
+            bench_error($sformatf("CAP_DATA read after an aimed stop answered %s", status_name(result)));
+        end else begin
+          bench_error($sformatf("capture stopped %0d edges from its last word ended in state %0d",
+                                stop_edge - last_edge, state));
+        end
+        write_ctrl(4'b0100);
+        await_status(32'h0000_0084, 32'h0000_0004, 4000.0, "obs restart", status);
+      end
+      check_stop_sweep();
     endtask
 
     // TEST: CLOCK STOP
@@ -1554,7 +1742,7 @@ module heuchera_dpd_tb;
       int        stops [3];
 
       start_up(2047, 1'b0);
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       swap_banks();
       obs_enable = 1'b1;
       for (int b = 0; b < 2; b++) begin
@@ -1746,9 +1934,9 @@ module heuchera_dpd_tb;
       int        kinds;
 
       start_up(2047, 1'b0);
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       swap_banks();
-      load_shadow(1'b0, bins_for(2047));
+      load_shadow(COEF_RANDOM, bins_for(2047));
       obs_enable = 1'b1;
       for (int b = 0; b < 2; b++)
         valid_mode[b] = VALID_ALWAYS;
@@ -1883,6 +2071,7 @@ module heuchera_dpd_tb;
       "workload": begin watchdog_ns = 3000000.0; run.test_workload(); end
       "idle": begin watchdog_ns = 300000.0; run.test_idle(); end
       "identity": begin watchdog_ns = 300000.0; run.test_identity(); end
+      "saturation": begin watchdog_ns = 3000000.0; run.test_saturation(); end
       "backpressure": begin watchdog_ns = 400000.0; run.test_backpressure(); end
       "ring": begin watchdog_ns = 1500000.0; run.test_ring(); end
       "capture": begin watchdog_ns = 900000.0; run.test_capture(); end
