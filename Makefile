@@ -15,7 +15,7 @@ SETTINGS = flow/settings.tcl
 SDC = constraints/heuchera_dpd_func.sdc constraints/heuchera_dpd_scan_shift.sdc
 MODES = func scan_shift
 
-.PHONY: synth floorplan scan pdn place timing check_floorplan clean
+.PHONY: synth floorplan scan pdn place timing route_estimate picture check_floorplan clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -29,12 +29,12 @@ $(VIEWS) &: flow/macro_views.py
 	python3 flow/macro_views.py $(BUILD_DIR)/views
 
 # SYNTHESIS
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl $(VIEWS)
+$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl | $(VIEWS)
 	@mkdir -p $(LOGS)
 	$(TIMED) $(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log
 
 # FLOORPLAN AND SCAN
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan.tcl $(SETTINGS)
@@ -51,6 +51,15 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/pins.tcl $(SET
 # REPORTS
 $(BUILD_DIR)/reports/timing_placed_%.txt: $(BUILD_DIR)/placed.odb flow/timing.tcl $(SETTINGS) $(SDC)
 	MODE=$* $(TIMED) $(OPENROAD) -log $(LOGS)/timing_$*.log flow/timing.tcl
+
+route_estimate: $(LOGS)/route_estimate.log
+$(LOGS)/route_estimate.log: $(BUILD_DIR)/placed.odb flow/route_estimate.tcl $(SETTINGS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/route_estimate.log flow/route_estimate.tcl
+
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
+
+picture: $(BUILD_DIR)/placed.png
 
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 check_floorplan: $(CHECK_DB)

@@ -1,0 +1,56 @@
+set build $::env(BUILD_DIR)
+set lanes $::env(LANES)
+set reports $build/reports
+file mkdir $reports
+
+# VIEWS
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $build/views/$sram_master.lef   ;# with input antenna gate area
+set sram_lib $build/views/$sram_master.lib   ;# pin slew limit 0.5 ns in place of 0.04 ns
+set sdc(func) constraints/heuchera_dpd_func.sdc
+set sdc(scan_shift) constraints/heuchera_dpd_scan_shift.sdc
+
+# FLOORPLAN
+set utilization 0.45         ;# cells after scan replacement and macros over the core
+set aspect_ratio 1.2         ;# core width over height
+set core_margin 10.0
+set wide_channel 60.0        ;# port buses and address registers
+set narrow_channel 30.0      ;# one macro's side pins facing the core edge
+set halo 10.0
+set corridor_width 10.0
+set macro_grid 6.9           ;# macro top edges 0.8 um above a multiple of this routed clean
+set macro_grid_offset 0.8
+
+# CELLS
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master sky130_fd_sc_hd__decap_3
+set tap_distance 13
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+}
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layer met5
+
+# PLACEMENT
+set place_density 0.5
+
+# Views and constraints for a stage that starts from a database
+proc load_design {odb mode} {
+  global slow_lib sram_lib sdc dont_use
+  read_liberty $slow_lib
+  read_liberty $sram_lib
+  read_db $odb
+  read_sdc $sdc($mode)
+  set_dont_use $dont_use
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}

@@ -1,0 +1,50 @@
+source flow/settings.tcl
+set mode $::env(MODE)
+load_design $build/placed.odb $mode
+estimate_parasitics -placement
+
+set report $reports/timing_placed_$mode.txt
+set file [open $report w]
+puts $file "mode $mode, ss_100C_1v60 with the SDC's derates and uncertainty, placement parasitics, ideal clocks"
+puts $file ""
+
+# SLACK BY PATH GROUP
+# The clocks' own groups hold register to register and port paths, "path delay" the bounded
+# crossings and por_n, "asynchronous" the recovery and removal checks.
+puts $file [format "%-12s %10s %12s %10s %10s %10s" group setup_wns setup_tns failing hold_wns failing]
+foreach group [concat [lmap clock [all_clocks] {get_name $clock}] [list "path delay" asynchronous]] {
+  set row [list $group]
+  foreach side {max min} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst eq ""} {
+      lappend row - - -
+    } elseif {$side eq "max"} {
+      lappend row [format %.3f $worst] [format %.3f $total] $failing
+    } else {
+      lappend row [format %.3f $worst] $failing
+    }
+  }
+  puts $file [format "%-12s %10s %12s %10s %10s %10s" {*}$row]
+}
+puts $file ""
+puts $file "design setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+puts $file "design hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+close $file
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+
+# ELECTRICAL AND SIZE
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
