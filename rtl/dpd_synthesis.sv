@@ -15,23 +15,49 @@ module dpd_synthesis (
   // the block reaches the FIFO first. Band B runs eight cycles behind band A,
   // so the two sequences never overlap and share the datapath.
   logic [1:0][2:0] output_count;
+  logic [1:0][2:0] count_next;
   logic [1:0]      stage_valid;
 
   for (genvar b = 0; b < 2; b++) begin : gen_sequence
+    always_comb begin
+      if (load[b] && subband == 2'd3) begin
+        count_next[b] = 3'd4;
+      end else if (output_count[b] != 3'd0) begin
+        count_next[b] = output_count[b] - 3'd1;
+      end else begin
+        count_next[b] = 3'd0;
+      end
+    end
+
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         output_count[b] <= '0;
         stage_valid[b]  <= 1'b0;
         fifo_write[b]   <= 1'b0;
       end else begin
-        if (load[b] && subband == 2'd3) begin
-          output_count[b] <= 3'd4;
-        end else if (output_count[b] != 3'd0) begin
-          output_count[b] <= output_count[b] - 3'd1;
-        end
-        stage_valid[b] <= output_count[b] != 3'd0;
-        fifo_write[b]  <= stage_valid[b];
+        output_count[b] <= count_next[b];
+        stage_valid[b]  <= output_count[b] != 3'd0;
+        fifo_write[b]   <= stage_valid[b];
       end
+    end
+  end
+
+  // FILTER SELECT
+  // The band and branch that the filter reads are registered from the next count, so the wide
+  // tap multiplexers start from flip-flops and not from a decode of the count.
+  logic       filter_band;
+  logic [1:0] branch;
+  logic       band_next;
+
+  assign band_next = count_next[1] != 3'd0;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_band <= 1'b0;
+      branch      <= 2'd3;
+    end else begin
+      filter_band <= band_next;
+      branch      <= 2'(count_next[band_next] - 3'd1);
     end
   end
 
@@ -121,17 +147,12 @@ module dpd_synthesis (
   // BRANCH FILTER
   // Branches 0 and 1 use taps -42, 256, 41, 7 and branches 2 and 3 the
   // reverse, so the taps of branches 2 and 3 are fed oldest first.
-  logic               filter_band;
-  logic [1:0]         branch;
   logic signed [17:0] tap_i [4];
   logic signed [17:0] tap_q [4];
   logic signed [27:0] head_next_i;
   logic signed [27:0] head_next_q;
   logic signed [27:0] tail_next_i;
   logic signed [27:0] tail_next_q;
-
-  assign filter_band = output_count[1] != 3'd0;
-  assign branch      = 2'(output_count[filter_band] - 3'd1);
 
   always_comb begin
     if (!branch[1]) begin
