@@ -21,6 +21,7 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
+global: $(BUILD_DIR)/global.odb
 place: $(BUILD_DIR)/placed.odb
 timing: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_placed_$(mode).txt)
 
@@ -45,7 +46,10 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb flow/pdn.tcl $(SETTINGS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # PLACEMENT
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
+$(BUILD_DIR)/global.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb flow/place.tcl $(SETTINGS) $(SDC)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # REPORTS
@@ -64,6 +68,10 @@ picture: $(BUILD_DIR)/placed.png
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 check_floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash flow/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

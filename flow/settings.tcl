@@ -42,6 +42,7 @@ set supply_layer met5
 
 # PLACEMENT
 set place_density 0.5
+set wide_net_pins 64         ;# held through timing-driven placement
 
 # Views and constraints for a stage that starts from a database
 proc load_design {odb mode} {
