@@ -62,7 +62,8 @@ covers it. The status column names the runs that have passed.
        them. Core width is the larger of the utilization and row widths.
      - CI floorplan check at the built ``LANES = 2`` and once at
        ``LANES = 4``
-     - not yet run
+     - passed at ``LANES = 2`` on the placed database and at ``LANES = 4``
+       on the power-grid database (runs record Floorplan rules check)
    * - R6
      - ``addr1[8:7]`` and ``addr1[6:2]`` are not on the edge that faces the
        lane, and every address pin has a 0.04 ns slew limit that no hd cell
@@ -74,7 +75,9 @@ covers it. The status column names the runs that have passed.
        configuration.
      - placed-timing run record, coefficient address and read-data paths at
        ss
-     - not yet run
+     - after placement at ss, ideal clocks: address 8.677 ns and read data
+       2.974 ns of slack, estimates on the typical SRAM view (runs record
+       Placed trial netlist)
    * - R7
      - With both bands off the basis-and-lanes gate stays open, so idle power
        is 18 to 23% of full load against the 15% target.

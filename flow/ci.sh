@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Checks run on every change: function, the flow through global placement, early sign-off and the floorplan rules.
 set -u
 cd "$(dirname "$0")/.."
 

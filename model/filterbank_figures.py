@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prints the filter-bank figures quoted in the plan: identity reconstruction SNR and adjacent-subband rejection."""
 import numpy as np
 
 PROTOTYPE = [7, 7, -42, -42, 41, 41, 256, 256, 256, 256, 41, 41, -42, -42, 7, 7]

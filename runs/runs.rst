@@ -28,3 +28,53 @@ not produce that figure.
      - \-
      - 439,200 / 553,300 / 616,700
      - synthesis_lanes.rst
+   * - place-lanes3-slew
+     - bce7e3c
+     - global placement, stopped at 59 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - placement_runtime.rst
+   * - place-lanes2-first
+     - 4f10df7
+     - placement
+     - 0.435
+     - 0
+     - 0.197
+     - \-
+     - \-
+     - 495,719
+     - placement_runtime.rst
+   * - place-lanes2-held-nets
+     - 4f10df7 (RTL)
+     - placement
+     - -1.494
+     - -162.133
+     - 0.198
+     - \-
+     - \-
+     - \-
+     - placement_runtime.rst
+   * - place-lanes2-trial
+     - 9267ca9, 0a4fb13
+     - placement, global route estimate
+     - 0.114
+     - 0
+     - 0.201
+     - 0
+     - \-
+     - 532,212
+     - placed_trial.rst
+   * - floorplan-check
+     - 4f10df7
+     - floorplan rules, LANES 2 and 4, one bad database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - floorplan_check.rst
