@@ -21,6 +21,7 @@ module dpd_analysis (
   localparam logic [3:0] DONE_CYCLE = 4'd4;
 
   logic [4:0] position;
+  logic [4:0] position_next;
   logic [1:0] present;
   logic       branch_band;
   logic [1:0] branch;
@@ -29,6 +30,18 @@ module dpd_analysis (
   logic       sum_first;
   logic       sum_active;
   logic [1:0] sum_enable;
+
+  always_comb begin
+    if (|handoff) begin
+      position_next = 5'd1;
+    end else if (position == 5'(LAST_SUM)) begin
+      position_next = 5'd0;
+    end else if (position != 5'd0) begin
+      position_next = position + 5'd1;
+    end else begin
+      position_next = 5'd0;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,13 +52,7 @@ module dpd_analysis (
       if (frame_cycle == 4'd15) begin
         present <= handoff;
       end
-      if (|handoff) begin
-        position <= 5'd1;
-      end else if (position == 5'(LAST_SUM)) begin
-        position <= 5'd0;
-      end else if (position != 5'd0) begin
-        position <= position + 5'd1;
-      end
+      position <= position_next;
       if (frame_cycle == DONE_CYCLE) begin
         subband_valid[0] <= position == 5'd5 && present[0];
       end
@@ -55,13 +62,28 @@ module dpd_analysis (
     end
   end
 
-  assign branch_band = position >= 5'(BAND_DELAY + 1);
-  assign branch      = 2'(position - 5'd1);
-  assign sum_band    = position >= 5'(BAND_DELAY + 2);
-  assign sum_branch  = 2'(position - 5'd2);
-  assign sum_first   = position == 5'd2 || position == 5'(BAND_DELAY + 2);
-  assign sum_active  = (position >= 5'd2 && position <= 5'd5) || position >= 5'(BAND_DELAY + 2);
-  assign sum_enable  = {sum_active && sum_band && present[1], sum_active && !sum_band && present[0]};
+  // BRANCH AND SUM SELECTS
+  // Decoded from the next position and registered, so the wide tap and spectrum multiplexers
+  // start from flip-flops and not from a decode of the position.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_band <= 1'b0;
+      branch      <= 2'd3;
+      sum_band    <= 1'b0;
+      sum_branch  <= 2'd2;
+      sum_first   <= 1'b0;
+      sum_active  <= 1'b0;
+    end else begin
+      branch_band <= position_next >= 5'(BAND_DELAY + 1);
+      branch      <= 2'(position_next - 5'd1);
+      sum_band    <= position_next >= 5'(BAND_DELAY + 2);
+      sum_branch  <= 2'(position_next - 5'd2);
+      sum_first   <= position_next == 5'd2 || position_next == 5'(BAND_DELAY + 2);
+      sum_active  <= (position_next >= 5'd2 && position_next <= 5'd5) || position_next >= 5'(BAND_DELAY + 2);
+    end
+  end
+
+  assign sum_enable = {sum_active && sum_band && present[1], sum_active && !sum_band && present[0]};
 
   // BRANCH DELAY LINES
   // Branch p takes sample 3 - p of each block.
