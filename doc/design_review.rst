@@ -75,8 +75,8 @@ covers it. The status column names the runs that have passed.
        configuration.
      - placed-timing run record, coefficient address and read-data paths at
        ss
-     - after placement at ss, ideal clocks: address 8.677 ns and read data
-       2.974 ns of slack, estimates on the typical SRAM view (runs record
+     - after placement at ss, ideal clocks: address 8.760 ns and read data
+       3.056 ns of slack, estimates on the typical SRAM view (runs record
        Placed trial netlist)
    * - R7
      - With both bands off the basis-and-lanes gate stays open, so idle power

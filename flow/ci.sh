@@ -23,16 +23,17 @@ step() {
 # FUNCTION
 step "bench and mutants" signoff run -j 4 $config --only lock,design,bench,mutants --out build/ci/function
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step "flow to global placement" make global BUILD_DIR=$build
+# FLOW THROUGH PLACEMENT
+# The halo rule holds only after legalisation, so the checks read the detailed placement.
+step "flow to placement" make place BUILD_DIR=$build
 
 # EARLY SIGN-OFF AND FLOORPLAN RULES
-if [ -f $build/global.odb ]; then
-  step "early sign-off" signoff run $config --early $build/global.odb
-  step "floorplan rules" make check_floorplan BUILD_DIR=$build CHECK_DB=$build/global.odb
+if [ -f $build/placed.odb ]; then
+  step "early sign-off" signoff run $config --early $build/placed.odb
+  step "floorplan rules" make check_floorplan BUILD_DIR=$build CHECK_DB=$build/placed.odb
 else
   failed=$((failed + 2))
-  echo "ci: early sign-off and floorplan rules FAILED, no global placement database"
+  echo "ci: early sign-off and floorplan rules FAILED, no placed database"
 fi
 
 echo "ci: $passed passed, $failed failed"

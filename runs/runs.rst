@@ -58,7 +58,7 @@ not produce that figure.
      - \-
      - \-
      - placement_runtime.rst
-   * - place-lanes2-trial
+   * - place-lanes2-synthesis-select
      - 9267ca9, 0a4fb13
      - placement, global route estimate
      - 0.114
@@ -67,6 +67,16 @@ not produce that figure.
      - 0
      - \-
      - 532,212
+     - placed_trial.rst
+   * - place-lanes2-trial
+     - 3010673, 0a4fb13
+     - placement, global route estimate
+     - 0.104
+     - 0
+     - 0.204
+     - 0
+     - \-
+     - 527,283
      - placed_trial.rst
    * - floorplan-check
      - 4f10df7
@@ -78,3 +88,13 @@ not produce that figure.
      - \-
      - \-
      - floorplan_check.rst
+   * - mutants
+     - 3010673
+     - signoff mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst

@@ -22,17 +22,17 @@ at ss after placement. Clock trees, routing, GDS and the whole sign-off run are 
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, 9267ca9 |
-| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 cycles, pass | bench test=clock_stop, 86c3c69 |
-| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, 86c3c69 |
-| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, 86c3c69 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI signoff mutants, 86c3c69 |
+| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, 3010673 |
+| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 cycles, pass | bench test=clock_stop, 3010673 |
+| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, 3010673 |
+| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, 3010673 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is listed in runs/mutants.rst) | signoff mutants, 3010673 |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | signoff coverage, 86c3c69 (not yet in CI) |
-| Cell count | about 37,000 placed | 69,344 placed, 65,145 synthesised (LANES 2, the nearest lane count) | runs/placed_trial.rst, runs/synthesis_lanes.rst, 0a4fb13 |
-| Setup and hold at ss, both modes, after placement | met, with 5% OCV | worst setup +0.114 ns (core_clk, func), worst hold +0.201 ns, ideal clocks | runs/placed_trial.rst, 0a4fb13 |
+| Cell count | about 37,000 placed | 67,969 placed, 63,464 synthesised (LANES 2, the nearest lane count) | runs/placed_trial.rst, runs/synthesis_lanes.rst, 3010673 |
+| Setup and hold at ss, both modes, after placement | met, with 5% OCV | worst setup +0.104 ns (core_clk, func), worst hold +0.204 ns, ideal clocks | runs/placed_trial.rst, 3010673 |
 | Setup, hold, recovery, removal at ss and ff | met in both modes | not run (no clock tree, no ff corner yet) | open |
 | Clock skew and insertion delay | core_clk 0.6 and 3.5 ns, others 0.5 and 3.0 ns | not built | open |
-| Utilization, outline | 45% at the floorplan, 1.2:1 | 45.20% at the floorplan, 1.199:1 | runs/placed_trial.rst, 0a4fb13 |
+| Utilization, outline | 45% at the floorplan, 1.2:1 | 45.20% after scan replacement (0a4fb13), 45.87% placed, 1.199:1 | runs/placed_trial.rst, 3010673 |
 | Routing layers | signals met1 to met4, met5 power only | set in the flow; global route estimate 0 overflow | runs/placed_trial.rst |
 | Idle power | at most 15% of full load | not measured | open |
 | Static IR drop | 3% per rail | not measured | open |
@@ -45,7 +45,7 @@ project's sign-off and judges every check that it makes. sky130hd, sky130_fd_sc_
 sky130_sram_macros come from `$PDK_ROOT`.
 
 - Test command (what CI runs): `make ci`. It runs `signoff run --only lock,design,bench,mutants`,
-  the flow through global placement, `signoff run --early` on that database and the
+  the flow through placement, `signoff run --early` on the placed database and the
   floorplan rules check, and ends with a line `ci: N passed, N failed`.
 - Flow stages: `make synth floorplan scan pdn global place timing`, each writing a checkpoint
   under `build/heuchera_dpd/`. `LANES=3 make ...` builds another lane count.
