@@ -785,8 +785,10 @@ test=identity      reconstruction SNR with identity coefficients, fails below 40
 test=ring          bank swap requested at every cycle of the frame, also with both bands
                    idle, every subband sample of a frame on one bank
 test=capture       back-to-back captures, a read before obs_clk starts, a stop in
-                   mid-capture, a start while busy
+                   mid-capture, a start while busy, stops swept across the last word
 test=backpressure  irregular valid on both bands, credit limits and ready timing
+test=saturation    full-scale steps and coefficients near 2.0, at least 20 lane sums
+                   clipped in each direction
 =================  =====================================================================
 
 The project's own scripts cover what sign-off does not measure: a scan shift
@@ -794,10 +796,12 @@ simulation through every chain, a four-state Icarus run in which no control
 output is unknown after reset, skew and insertion delay per clock at ss, idle
 against full-load standard-cell power on the final netlist, and the CI
 floorplan check (utilization, keep-outs, pin sides, macro orientation, chains,
-routing layers). None of these has run yet.
+routing layers). Of these only the floorplan check has run (in CI, on the placed
+database).
 
-All eight testbench runs pass on the RTL with Verilator 5.046, seeds 1, 2 and
-3, at the built ``LANES = 2``. They also pass at ``LANES = 3`` and 4, built
+All testbench runs pass on the RTL with Verilator 5.046 at the built
+``LANES = 2`` (the first eight on seeds 1, 2 and 3, test=saturation on seeds 1
+to 8). The first eight also pass at ``LANES = 3`` and 4, built
 from a scratch copy of the RTL with only the default of ``LANES`` changed (the
 ``LANES = 3`` runs on the RTL just before the default moved to 2). No
 gate-level run has been made yet.
