@@ -800,8 +800,8 @@ routing layers). Of these only the floorplan check has run (in CI, on the placed
 database).
 
 All testbench runs pass on the RTL with Verilator 5.046 at the built
-``LANES = 2`` (the first eight on seeds 1, 2 and 3, test=saturation on seeds 1
-to 8). The first eight also pass at ``LANES = 3`` and 4, built
+``LANES = 2`` (the first eight on seeds 1, 2 and 3, test=saturation on seed 1).
+The first eight also pass at ``LANES = 3`` and 4, built
 from a scratch copy of the RTL with only the default of ``LANES`` changed (the
 ``LANES = 3`` runs on the RTL just before the default moved to 2). No
 gate-level run has been made yet.
