@@ -46,7 +46,8 @@ sky130_sram_macros come from `$PDK_ROOT`.
 
 - Test command (what CI runs): `make ci`. It runs `signoff run --only lock,design,bench,mutants`,
   the flow through placement, `signoff run --early` on the placed database and the
-  floorplan rules check, and ends with a line `ci: N passed, N failed`.
+  floorplan rules check, and ends with a line `ci: N passed, N failed`. From a clean clone of
+  commit d204870 it passed in 1,350 s and gave the same placed database as the recorded run.
 - Flow stages: `make synth floorplan scan pdn global place timing`, each writing a checkpoint
   under `build/heuchera_dpd/`. `LANES=3 make ...` builds another lane count.
 - The filter-bank figures: `python3 model/filterbank_figures.py`.
