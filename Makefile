@@ -6,72 +6,142 @@ export BUILD_DIR LANES RTL_FILES
 # One OpenROAD run at a time on 8 threads, so results repeat exactly
 OPENROAD = openroad -threads 8 -no_init -exit
 YOSYS = yosys -q
+PYTHON_EXE ?= python3
 LOGS = $(BUILD_DIR)/logs
 TIMED = /usr/bin/time -f "$@ %e s" -a -o $(LOGS)/times.txt
 
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS = $(BUILD_DIR)/views/$(SRAM).lib $(BUILD_DIR)/views/$(SRAM).lef
 SETTINGS = flow/settings.tcl
+CORNERS = flow/settings.tcl flow/corners.tcl
 SDC = constraints/heuchera_dpd_func.sdc constraints/heuchera_dpd_scan_shift.sdc
 MODES = func scan_shift
 
-.PHONY: synth floorplan scan pdn place timing route_estimate picture check_floorplan clean
+# STAGE INPUTS BY CONTENT
+# A stage reruns when the content of its scripts and sources changes. Each stamp is rewritten only
+# then, so a fresh checkout with new dates does not rebuild a kept build folder.
+STAMPS = $(BUILD_DIR)/stamps
+views_INPUTS = flow/macro_views.py
+synth_INPUTS = $(RTL_FILES) flow/synth.tcl
+floorplan_INPUTS = flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+scan_INPUTS = flow/scan.tcl $(SETTINGS)
+pdn_INPUTS = flow/pdn.tcl $(SETTINGS)
+global_INPUTS = flow/global_place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
+stitched_INPUTS = flow/scan_stitch.tcl $(SETTINGS)
+placed_INPUTS = flow/place.tcl $(SETTINGS) $(SDC)
+cts_INPUTS = flow/cts.tcl $(CORNERS) $(SDC)
+global_route_INPUTS = flow/global_route.tcl $(CORNERS) $(SDC)
+routed_INPUTS = flow/route.tcl $(SETTINGS)
+final_INPUTS = flow/final.tcl $(SETTINGS)
+gds_INPUTS = flow/gds.py
+
+$(STAMPS)/%: FORCE
+	@sh flow/stamp.sh $@ $($*_INPUTS)
+
+FORCE:
+
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global: $(BUILD_DIR)/global.odb
+stitch: $(BUILD_DIR)/stitched.odb
 place: $(BUILD_DIR)/placed.odb
-timing: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_placed_$(mode).txt)
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/routed.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+timing: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_placed_$(mode)_ss.txt)
+timing_final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(BUILD_DIR)/reports/timing_final_$(mode)_$(corner).txt))
 
 # MACRO VIEWS
-$(VIEWS) &: flow/macro_views.py
+$(VIEWS) &: $(STAMPS)/views
 	python3 flow/macro_views.py $(BUILD_DIR)/views
 
 # SYNTHESIS
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl | $(VIEWS)
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth | $(VIEWS)
 	@mkdir -p $(LOGS)
 	$(TIMED) $(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log
 
 # FLOORPLAN AND SCAN
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(VIEWS) $(STAMPS)/floorplan
 	$(TIMED) $(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan.tcl $(SETTINGS)
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/scan
 	$(TIMED) $(OPENROAD) -log $(LOGS)/scan.log flow/scan.tcl
 
 # POWER GRID
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb flow/pdn.tcl $(SETTINGS)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb $(STAMPS)/pdn
 	$(TIMED) $(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # PLACEMENT
-$(BUILD_DIR)/global.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
+$(BUILD_DIR)/global.odb: $(BUILD_DIR)/pdn.odb $(STAMPS)/global
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb flow/place.tcl $(SETTINGS) $(SDC)
+$(BUILD_DIR)/stitched.odb: $(BUILD_DIR)/global.odb $(STAMPS)/stitched
+	$(TIMED) $(OPENROAD) -log $(LOGS)/scan_stitch.log flow/scan_stitch.tcl
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/stitched.odb $(STAMPS)/placed
 	$(TIMED) $(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
+# CLOCK TREES
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts
+	$(TIMED) $(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+# ROUTING
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route
+	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/routed
+	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+# FILL AND FINAL VIEWS
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/routed.odb $(STAMPS)/final
+	$(TIMED) $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
+
+# LAYOUT STREAM
+PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref
+STREAM_LEFS = $(PDK_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(BUILD_DIR)/views/$(SRAM).lef
+STREAM_GDS = $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_LIBS)/sky130_sram_macros/gds/$(SRAM).gds
+LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(VIEWS) $(STAMPS)/gds
+	$(TIMED) $(PYTHON_EXE) flow/gds.py --def $< --top heuchera_dpd --map $(LAYER_MAP) \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --out $@
+
 # REPORTS
-$(BUILD_DIR)/reports/timing_placed_%.txt: $(BUILD_DIR)/placed.odb flow/timing.tcl $(SETTINGS) $(SDC)
-	MODE=$* $(TIMED) $(OPENROAD) -log $(LOGS)/timing_$*.log flow/timing.tcl
+$(BUILD_DIR)/reports/timing_placed_%_ss.txt: $(BUILD_DIR)/placed.odb flow/timing.tcl $(SETTINGS) $(SDC)
+	MODE=$* STAGE=placed CORNER=ss $(TIMED) $(OPENROAD) -log $(LOGS)/timing_placed_$*_ss.log flow/timing.tcl
+
+$(BUILD_DIR)/reports/timing_final_%_ss.txt: $(BUILD_DIR)/final.odb flow/timing.tcl $(SETTINGS) $(SDC)
+	MODE=$* STAGE=final CORNER=ss $(TIMED) $(OPENROAD) -log $(LOGS)/timing_final_$*_ss.log flow/timing.tcl
+
+$(BUILD_DIR)/reports/timing_final_%_ff.txt: $(BUILD_DIR)/final.odb flow/timing.tcl $(SETTINGS) $(SDC)
+	MODE=$* STAGE=final CORNER=ff $(TIMED) $(OPENROAD) -log $(LOGS)/timing_final_$*_ff.log flow/timing.tcl
 
 route_estimate: $(LOGS)/route_estimate.log
 $(LOGS)/route_estimate.log: $(BUILD_DIR)/placed.odb flow/route_estimate.tcl $(SETTINGS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route_estimate.log flow/route_estimate.tcl
 
-$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture_$*.log flow/picture.tcl
 
-picture: $(BUILD_DIR)/placed.png
+picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/final.png
 
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 check_floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
 
-# CONTINUOUS INTEGRATION
+# CONTINUOUS INTEGRATION AND SIGN-OFF
 ci:
 	bash flow/ci.sh
+
+signoff:
+	bash flow/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

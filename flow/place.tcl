@@ -1,8 +1,12 @@
 source flow/settings.tcl
-load_design $build/global.odb func
+load_design $build/stitched.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_placement_padding -masters $tie_master -left 1 -right 1
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the outside load and drive meet a known cell.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # REPAIR
 estimate_parasitics -placement

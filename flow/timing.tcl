@@ -1,11 +1,35 @@
 source flow/settings.tcl
 set mode $::env(MODE)
-load_design $build/placed.odb $mode
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 
-set report $reports/timing_placed_$mode.txt
+# One corner a session, as sign-off times it
+read_liberty [expr {$corner eq "ss" ? $slow_lib : "$pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"}]
+read_liberty $sram_lib
+read_db $build/$stage.odb
+set_dont_use $dont_use
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+if {$stage eq "placed"} {
+  read_sdc $sdc($mode)
+  estimate_parasitics -placement
+  set parasitics "placement parasitics, ideal clocks"
+} elseif {[grt::have_routes] && ![design_is_routed]} {
+  set ::clock_tree_built 1
+  read_sdc $sdc($mode)
+  estimate_parasitics -global_routing
+  set parasitics "global route parasitics, propagated clocks"
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc($mode)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  set parasitics "extracted parasitics (rcx_patterns.rules of the sky130hd platform), propagated clocks"
+}
+
+set report $reports/timing_${stage}_${mode}_$corner.txt
 set file [open $report w]
-puts $file "mode $mode, ss_100C_1v60 with the SDC's derates and uncertainty, placement parasitics, ideal clocks"
+puts $file "$stage, mode $mode, [expr {$corner eq "ss" ? "ss_100C_1v60" : "ff_n40C_1v95"}] with the SDC's derates and uncertainty, $parasitics"
 puts $file ""
 
 # SLACK BY PATH GROUP

@@ -1,0 +1,11 @@
+source flow/settings.tcl
+read_db $build/routed.odb
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

@@ -1,0 +1,36 @@
+source flow/settings.tcl
+source flow/corners.tcl
+load_corners $build/cts.odb func
+read_built_sdc func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# GLOBAL ROUTE
+# The same adjustments as the route estimate at placement, which showed no overflow
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+
+# ANTENNAS
+# The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_connect
+write_db $build/global_route.odb
