@@ -21,7 +21,7 @@ step() {
 }
 
 # FUNCTION
-step "bench and mutants" signoff run -j 4 $config --only lock,design,bench,mutants --out build/ci/function
+step "bench, coverage and mutants" signoff run -j 4 $config --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # FLOW THROUGH PLACEMENT
 # The halo rule holds only after legalisation, so the checks read the detailed placement.

@@ -30,3 +30,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "u_reset.reset_request"]
+modes = ["func"]
+reason = "por_n and the sequencer's reset requests assert each domain's dpd_reset_sync chain asynchronously, and two flops on the domain's free-running clock release it. The test_mode bypass to por_n is held off in this mode."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frame_ctrl.gen_band_sync[*].u_band_on_sync.d", "obs_run", "bank_sel"]
+reason = "CTRL levels band_on, obs_run and bank_sel, each into a two-stage dpd_sync reset to 0 on the core, DAC or observation clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.hold", "u_fifo_b.hold", "u_core.u_frame_ctrl.gen_band_sync[*].u_hold_sync.d", "u_fifo_a.hold_ack", "u_fifo_b.hold_ack", "u_fifo_a.clear", "u_fifo_b.clear"]
+reason = "quiesce requests of the reset sequencer and the read-side and write-side acknowledgements (the write side's is its FIFO clear), levels through two-stage dpd_sync chains reset to 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["coef_req_tgl", "coef_ack_tgl", "u_capture.start_toggle", "u_capture.done_toggle", "u_capture.abort_toggle"]
+reason = "request and acknowledge toggles of the coefficient port and the capture unit, each through a two-stage dpd_sync reset to 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["daca_enable", "dacb_enable", "obs_enable", "bank_ack", "u_core.u_buffer_a.gate_open", "u_core.u_buffer_b.gate_open", "u_core.lanes_gate", "u_core.coef_gate", "u_reset.u_core_reset.stage2", "u_reset.u_daca_reset.stage2", "u_reset.u_dacb_reset.stage2", "u_reset.u_obs_reset.stage2"]
+reason = "STATUS bits, each a register in its own domain (stop gate enables, bank_ack, core gate enables, domain reset outputs), into a two-stage dpd_sync on ring_clk reset to 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.gen_write_sync[*].u_sync.d", "u_fifo_a.gen_read_sync[*].u_sync.d", "u_fifo_b.gen_write_sync[*].u_sync.d", "u_fifo_b.gen_read_sync[*].u_sync.d"]
+reason = "6-bit Gray write and read pointers of the band FIFOs, registered on their own clock, each bit into a two-stage dpd_sync reset to 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.storage", "u_fifo_b.storage"]
+reason = "band FIFO words, loaded into the DAC data register only while the synchronised Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["coef_write", "coef_lane", "coef_addr", "coef_wdata"]
+reason = "coefficient request payload, held by the ring while the access is busy and taken by the port in the steps after its synchronised request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["coef_rdata"]
+reason = "coefficient read data, held by the port from its acknowledge toggle until the next request and taken by the ring once the acknowledge is synchronised"
