@@ -40,7 +40,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan scan_shift ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -135,6 +135,12 @@ picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/final.png
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 check_floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+# OWN CHECKS ON THE LAYOUT
+scan_shift: $(BUILD_DIR)/final.v
+	@mkdir -p $(LOGS)
+	NETLIST=$(BUILD_DIR)/final.v CHAINS=$(BUILD_DIR)/reports/scan_chains.txt SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim \
+	  $(TIMED) python3 flow/scan_shift.py
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 ci:

@@ -538,7 +538,7 @@ contain. A FIFO with both of its domains in one reset (``por_n``, or a set
 that holds core and that band's DAC domain) has valid cleared asynchronously.
 The core reset clears the credit and ``in_X_ready``.
 
-In ``test_mode`` every synchroniser is bypassed and ``por_n`` drives each
+In ``test_mode`` every reset synchroniser is bypassed and ``por_n`` drives each
 domain reset directly. The synchronisers sit at the centroid of their domain,
 and their output trees are built for recovery at ss and removal at ff.
 

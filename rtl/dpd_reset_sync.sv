@@ -9,9 +9,14 @@ module dpd_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic chain_arst_n;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+  // In test mode only por_n resets the chain, since a requested reset held in a scan flop
+  // would otherwise clear these flops in the middle of a shift
+  assign chain_arst_n = test_mode ? por_n : arst_n;
+
+  always_ff @(posedge clk or negedge chain_arst_n) begin
+    if (!chain_arst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
