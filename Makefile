@@ -40,7 +40,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan scan_shift ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -141,6 +141,15 @@ scan_shift: $(BUILD_DIR)/final.v
 	@mkdir -p $(LOGS)
 	NETLIST=$(BUILD_DIR)/final.v CHAINS=$(BUILD_DIR)/reports/scan_chains.txt SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim \
 	  $(TIMED) python3 flow/scan_shift.py
+
+four_state: $(BUILD_DIR)/final.v
+	@mkdir -p $(LOGS)
+	NETLIST=$(BUILD_DIR)/final.v FOUR_STATE_DIR=$(BUILD_DIR)/four_state $(TIMED) bash flow/four_state.sh
+
+clock_skew: $(BUILD_DIR)/final.odb $(VIEWS)
+	@mkdir -p $(LOGS)
+	CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SKEW_DIR=$(BUILD_DIR)/clock_skew \
+	  $(TIMED) openroad -threads 2 -no_init -exit -log $(LOGS)/clock_skew.log flow/clock_skew.tcl
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 ci:

@@ -86,13 +86,47 @@ foreach clock {daca_clk dacb_clk obs_clk ring_clk} {
 if {[dict size $domains] != 5} { error "scan flops on [dict keys $domains], expected five clocks" }
 
 # CHAIN ENDS
-# A chain must not end on a synchroniser's first stage, whose output would then reach a port.
+# A chain ends on the last flop in its order that has an asynchronous reset and is not a
+# synchroniser's first stage. scan_out is then known after reset, even where the flops around it
+# sit behind a clock gate that stays closed, and no first stage reaches a port.
 proc first_stage {flop} { regexp {\.stage1[\[$]} [[lindex $flop 0] getName] }
+proc has_reset {flop} { regexp {__sdf[rs]} [[[lindex $flop 0] getMaster] getName] }
+proc can_end {flop} { expr {![first_stage $flop] && [has_reset $flop]} }
+proc candidates {chain} {
+  set count 0
+  foreach flop $chain { incr count [can_end $flop] }
+  return $count
+}
+
+# A core chain of datapath flops alone borrows the nearest flop that can end it from another core chain
+for {set index 0} {$index < $core_chains} {incr index} {
+  if {[candidates [lindex $chains $index]] > 0} continue
+  set last [lindex $chains $index end]
+  set best ""
+  for {set other 0} {$other < $core_chains} {incr other} {
+    if {$other == $index || [candidates [lindex $chains $other]] < 2} continue
+    set position 0
+    foreach flop [lindex $chains $other] {
+      if {[can_end $flop]} {
+        set distance [expr {abs([lindex $flop 1] - [lindex $last 1]) + abs([lindex $flop 2] - [lindex $last 2])}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $position] }
+      }
+      incr position
+    }
+  }
+  if {$best eq ""} { error "no flop can end core chain $index" }
+  lassign $best distance other position
+  set flop [lindex $chains $other $position]
+  lset chains $other [lreplace [lindex $chains $other] $position $position]
+  lset chains $index [concat [lindex $chains $index] [list $flop]]
+  puts "scan: chain $index ends on [[lindex $flop 0] getName] from chain $other, [format %.0f $distance] um away"
+}
+
 set fixed {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [first_stage [lindex $chain $end]]} { incr end -1 }
-  if {$end < 0} { error "chain of only synchroniser first stages" }
+  while {$end >= 0 && ![can_end [lindex $chain $end]]} { incr end -1 }
+  if {$end < 0} { error "chain without a flop that can end it" }
   set chain [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list [lindex $chain $end]]]
   lappend fixed $chain
 }
