@@ -32,6 +32,7 @@ placed_INPUTS = flow/place.tcl $(SETTINGS) $(SDC)
 cts_INPUTS = flow/cts.tcl $(CORNERS) $(SDC)
 global_route_INPUTS = flow/global_route.tcl $(CORNERS) $(SDC)
 routed_INPUTS = flow/route.tcl $(SETTINGS)
+eco_INPUTS = flow/eco.tcl $(CORNERS) $(SDC)
 final_INPUTS = flow/final.tcl $(SETTINGS)
 gds_INPUTS = flow/gds.py
 
@@ -40,7 +41,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -52,6 +53,7 @@ place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 timing: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_placed_$(mode)_ss.txt)
@@ -98,8 +100,12 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/routed
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
+# TIMING ECO ON THE ROUTED DATABASE
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
 # FILL AND FINAL VIEWS
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/routed.odb $(STAMPS)/final
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.odb $(STAMPS)/final
 	$(TIMED) $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
 
 # LAYOUT STREAM

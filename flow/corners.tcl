@@ -16,7 +16,7 @@ proc renamed_view {lib suffix} {
 
 # Both corners in one session, so that repair sees setup at ss and hold and removal at ff
 proc load_corners {odb mode} {
-  global slow_lib fast_lib sram_lib sdc dont_use
+  global slow_lib fast_lib sram_lib sdc dont_use max_fanout
   define_corners ss ff
   read_liberty -corner ss $slow_lib
   read_liberty -corner ff $fast_lib
@@ -29,7 +29,8 @@ proc load_corners {odb mode} {
   read_db $odb
   read_sdc $sdc($mode)
   set_dont_use $dont_use
-  set_wire_rc -signal -layer met2
+  set_max_fanout $max_fanout [current_design]
+  set_wire_rc -signal -layer met1
   set_wire_rc -clock -layer met3
 }
 
@@ -39,4 +40,8 @@ proc read_built_sdc {mode} {
   set ::clock_tree_built 1
   read_sdc $sdc($mode)
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set_max_fanout $::max_fanout [current_design]
+
+  # Clock pins must reach 150 ps at the typical corner, about 0.22 ns at ss
+  set_max_transition 0.22 -clock_path [all_clocks]
 }

@@ -4,16 +4,16 @@ if {![grt::have_routes]} { error "no global routes in the database" }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # ANTENNAS
-# A diode that the router's wiring still needs goes in with one more repair and an incremental route
-if {[check_antennas -report_file $reports/route_antenna.rpt] > 0} {
-  repair_antennas -iterations 3 -ratio_margin 10
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $reports/route_drc_antenna.rpt -verbose 1
-  check_antennas -report_file $reports/route_antenna_after.rpt
+# Diodes or jumpers that the routed wires still need go in one repair at a time, each followed by
+# an incremental route, since a repair on detailed routes takes a single iteration
+set round 0
+while {[check_antennas -report_file $reports/route_antenna_$round.rpt] > 0 && $round < 3} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $reports/route_drc_antenna_$round.rpt -verbose 1
+  incr round
 }
 
 write_db $build/routed.odb

@@ -173,9 +173,8 @@ proc move_pin {name x} {
 
 set index 0
 foreach chain $chains {
-  # Bus bits keep Verilog's escaped brackets in the database
-  set scan_in_name "scan_in\\\[$index\\\]"
-  set scan_out_name "scan_out\\\[$index\\\]"
+  set scan_in_name "scan_in\[$index\]"
+  set scan_out_name "scan_out\[$index\]"
   set scan_in [$block findBTerm $scan_in_name]
   set scan_out [$block findBTerm $scan_out_name]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "no scan ports for chain $index" }

@@ -42,16 +42,20 @@ set supply_layer met5
 
 # PLACEMENT
 set place_density 0.5
+set max_fanout 16            ;# repair builds trees for resets and enables, not buffer strings
 set wide_net_pins 64         ;# held through timing-driven placement
 
 # Views and constraints for a stage that starts from a database
 proc load_design {odb mode} {
-  global slow_lib sram_lib sdc dont_use
+  global slow_lib sram_lib sdc dont_use max_fanout
   read_liberty $slow_lib
   read_liberty $sram_lib
   read_db $odb
   read_sdc $sdc($mode)
   set_dont_use $dont_use
-  set_wire_rc -signal -layer met2
+  set_max_fanout $max_fanout [current_design]
+
+  # Signal wires are estimated on met1, whose resistance the routed nets come close to
+  set_wire_rc -signal -layer met1
   set_wire_rc -clock -layer met3
 }

@@ -48,7 +48,6 @@ close $file
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -D 11111 -script $abc_script
 setundef -zero
-splitnets -ports
 opt_clean -purge
 
 # TIES AND FEEDTHROUGHS
