@@ -41,7 +41,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -156,6 +156,11 @@ clock_skew: $(BUILD_DIR)/final.odb $(VIEWS)
 	@mkdir -p $(LOGS)
 	CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SKEW_DIR=$(BUILD_DIR)/clock_skew \
 	  $(TIMED) openroad -threads 2 -no_init -exit -log $(LOGS)/clock_skew.log flow/clock_skew.tcl
+
+idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
+	@mkdir -p $(LOGS)
+	POWER_NETLIST=$(BUILD_DIR)/final.v POWER_DB=$(BUILD_DIR)/final.odb POWER_DIR=$(BUILD_DIR)/idle_power \
+	  $(TIMED) bash flow/idle_power.sh
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 ci:
