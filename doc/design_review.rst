@@ -4,7 +4,8 @@ Heuchera-DPD design review
 The plan was checked against the requirements, the SRAM's LEF and Liberty
 and its own budgets by working concrete failing cases through it. Findings
 R1 to R8 were raised against the first plan and S1 to S4 against the plan
-with those fixes in. Each row gives the case, the fix and the test or run that
+with those fixes in. T1 and T2 were found by the project's own checks on the
+first routed layout. Each row gives the case, the fix and the test or run that
 covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -85,7 +86,7 @@ covers it. The status column names the runs that have passed.
      - That gate opens only while a block is in the basis or lane pipeline
        (or a swap is pending, S4).
      - test=idle, and the idle-power script on the final netlist
-     - test=idle passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3), power script not yet run
+     - test=idle passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3); the idle power check gave 8.67% on the first routed layout (runs/first_routed_pass.rst)
    * - R8
      - A core reset alone clears the FIFO read pointer at a random daca_clk
        phase, and the DAC can take a mixed word with valid high.
@@ -135,3 +136,21 @@ covers it. The status column names the runs that have passed.
        the slot 0 event comes from the ungated frame counter.
      - test=ring, swap with both bands off
      - passed on the RTL at ``LANES = 2``, 3 and 4 (Verilator, seeds 1 to 3)
+   * - T1
+     - In scan shift the sequencer's reset request flops hold scan data, and
+       a request cleared the core, DAC and observation reset synchronisers
+       through their asynchronous reset in the middle of a shift.
+     - high
+     - In ``test_mode`` the synchroniser flops are reset from ``por_n``
+       alone, as their output already was.
+     - scan shift simulation through all twelve chains on the final netlist
+     - failed on the first routed netlist (chains 5, 8, 9 and 10); passed with the
+       requests masked; the final run is in runs/runs.rst
+   * - T2
+     - Seven scan chains ended on datapath flops without reset behind clock
+       gates that stay closed after reset, so ``scan_out[7:1]`` was unknown.
+     - low
+     - Every chain ends on a flop with an asynchronous reset that is not a
+       synchroniser's first stage.
+     - four-state simulation (Icarus) on the final netlist
+     - failed on the first routed netlist; the final run is in runs/runs.rst

@@ -289,11 +289,11 @@ foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__df* $master]} { incr plain }
   if {[string match sky130_fd_sc_hd__sdf* $master]} {
     incr scan
-    # Repair may buffer scan_en, so follow the SCE net back through buffers to the port
+    # Repair builds a buffer tree on scan_en, so follow the SCE net back through buffers to the port
     set net [[$inst findITerm SCE] getNet]
     while {$net ne "NULL" && $net ne $scan_enable} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__*buf_* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [[[$driver getInst] getMaster] getName]]} {
         set net NULL
         break
       }

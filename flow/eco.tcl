@@ -15,43 +15,41 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Each net's pins are recorded first, so that only nets whose pins changed, moved or were resized
-# are torn up and routed again
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
-}
-
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 repair_design
 repair_clock_nets
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-detailed_placement
 
-set touched 0
+# Unchanged cells are locked while the new and resized ones are legalised
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+# Every signal wire is torn up and routed again on the updated guides. Routing only the changed
+# nets stopped the router on wires that the repair had left with diagonal steps (DRT-1010).
+set torn 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr touched
+    incr torn
   }
 }
-puts "eco: wires of $touched nets torn up"
-global_route -end_incremental
+puts "eco: wires of $torn nets torn up"
 
-# ROUTE THE CHANGES
+# ROUTE AGAIN
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/eco_antenna_$round.rpt] > 0 && $round < 3} {
