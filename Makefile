@@ -105,8 +105,16 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # FILL AND FINAL VIEWS
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/eco.odb $(STAMPS)/final
-	$(TIMED) $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
+# ECO=0 takes the routed database as it is, without the timing ECO and its second route
+ECO ?= 1
+FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,routed)
+
+$(STAMPS)/final_source: FORCE
+	@mkdir -p $(STAMPS)
+	@echo $(FINAL_SOURCE) | cmp -s - $@ || echo $(FINAL_SOURCE) > $@
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/$(FINAL_SOURCE).odb $(STAMPS)/final $(STAMPS)/final_source
+	FINAL_SOURCE=$(FINAL_SOURCE) $(TIMED) $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
 
 # LAYOUT STREAM
 PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref

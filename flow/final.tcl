@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $build/eco.odb
+read_db $build/$::env(FINAL_SOURCE).odb
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

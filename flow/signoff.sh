@@ -29,8 +29,11 @@ step "flow to GDS" make final gds BUILD_DIR=$build
 step "layout picture" make $build/final.png BUILD_DIR=$build
 
 # SIGN-OFF COMMAND
-# An open verdict (exit 0) still leaves its misses in the pending list
-step "signoff run" signoff run -j $cores $config
+# It runs beside the own checks, which read the same final views. An open verdict (exit 0)
+# still leaves its misses in the pending list.
+mkdir -p $build/logs
+signoff run -j $cores -D build=$build ${SIGNOFF_ARGS:-} $config > $build/logs/signoff_run.log 2>&1 &
+signoff_pid=$!
 
 # OWN CHECKS
 step "floorplan rules" make check_floorplan BUILD_DIR=$build CHECK_DB=$build/placed.odb
@@ -38,6 +41,9 @@ step "scan shift" make scan_shift BUILD_DIR=$build
 step "four-state" make four_state BUILD_DIR=$build
 step "clock skew and insertion" make clock_skew BUILD_DIR=$build
 step "idle power" make idle_power BUILD_DIR=$build
+
+step "signoff run" wait $signoff_pid
+cat $build/logs/signoff_run.log
 
 printf '%s\n' "${results[@]}"
 echo "signoff: $passed passed, $failed failed"

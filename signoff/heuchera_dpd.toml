@@ -2,10 +2,13 @@ include = "signoff/heuchera_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/heuchera_dpd"
+
 [files]
-synth = "build/heuchera_dpd/synth.v"
-odb = "build/heuchera_dpd/final.odb"
-gds = "build/heuchera_dpd/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
