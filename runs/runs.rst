@@ -98,3 +98,23 @@ not produce that figure.
      - \-
      - \-
      - mutants.rst
+   * - first-routed-pass
+     - 3010673, 4fff7e9
+     - GDS; sign-off logic, layout, decks and timing
+     - -2.475
+     - \-
+     - -0.007
+     - 0
+     - 0
+     - 556,730
+     - first_routed_pass.rst
+   * - first-signoff
+     - d8c4f73 (RTL), 3bb1446 to d2899ae
+     - ``make signoff ECO=0``, every check to a verdict
+     - -3.689
+     - \-
+     - met
+     - 0
+     - 0
+     - \-
+     - first_signoff.rst
