@@ -73,8 +73,11 @@ Sign-off command
 All checks ran to a verdict. These passed: lock, design, bench (16 of 16), coverage (99.2% of
 lines, 98.4% of branches), mutants, gatesim (18 of 18 on the synthesised and final netlists),
 size, structure, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power, ir,
-parasitics, corners, constrained, sdc, exceptions and lvs. frozen and rebuilt have nothing to
-judge. These failed, each with a row in signoff/pending:
+parasitics, corners, constrained, sdc, exceptions, goals, lvs and drc (0 violations, 3,185 s,
+the SRAMs as black boxes and density not checked). frozen, rebuilt, levels and faults have
+nothing to judge. The verdict was ``SIGNOFF FAIL`` with 26 checks passed, because signoff/pending
+was written only after the run had started. record could not run, since runs/signoff.csv has no
+row yet. These failed, each with a row in signoff/pending:
 
 ::
 
@@ -85,8 +88,13 @@ judge. These failed, each with a row in signoff/pending:
                       recovery/scan_shift/ss_100C_1v60: -2.388 ns, por_n to ...line[0]/RESET_B; 95 of 2549 endpoints
     FAIL  clocks      slew/func/tt_025C_1v80: 353.35 ps (at most 150), u_core.u_synthesis.gen_output[1].stage_head_q[24]/CLK; 41 of 7377 pins over
 
-Hold is met at ff in both modes, and port registers are within their window of the mean clock
-arrival.
+Hold is met at ff in both modes (+0.006 ns), and port registers are within their window of the
+mean clock arrival (0.459 ns of port skew on core_clk). Power at tt on the bench workload is
+32.97 mW, of which 25.66 mW is the six macros at the lock's 4 mW each (an estimate), and the
+static IR drop is 0.07% (1.28 mV) with the grid fed at both ends of every met5 strap.
+
+The RTL was frozen at d8c4f73 before this run. Coverage (99.2% of lines, 98.4% of branches)
+has run in CI since 2080a70.
 
 Own checks
 ----------

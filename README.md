@@ -44,8 +44,9 @@ typical-only timing and power views and is an estimate.
 | Clock pin slew at tt | 150 ps | 353 ps, 41 of 7,377 pins over | sign-off run, d2899ae; pending |
 | Utilization, outline | 45% at the floorplan, 1.2:1 | 46.01% placed, 1.199:1 | floorplan rules check, d2899ae |
 | Routing layers | signals met1 to met4, met5 power only | routed, 0 router violations, antenna clean | sign-off run, d2899ae |
-| DRC, LVS | the kit's decks clean | see runs/first_signoff.rst | sign-off run, d2899ae |
-| Static IR drop | 3% per rail | pass | sign-off run, d2899ae |
+| DRC, LVS | the kit's decks clean | DRC 0 violations (SRAMs as black boxes, density not checked), LVS pass | sign-off run, d2899ae |
+| Static IR drop | 3% per rail | 0.07% (1.28 mV), grid fed at both ends of every met5 strap | sign-off run, d2899ae |
+| Power at full load, tt | (no limit) | 32.97 mW, of which 25.66 mW macros (estimate, the lock's 4 mW each) | sign-off run, d2899ae |
 | Idle power | at most 15% of full load (standard cells) | 8.166 mW idle, 93.10 mW full load, 8.77% | flow/idle_power.sh, d2899ae |
 | Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, d2899ae |
 | No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, d2899ae |
