@@ -558,8 +558,9 @@ Chains    Clock       Ports
 ========  ==========  ========================
 
 Flops are swapped for scan flops at the floorplan, and chains are stitched by
-location after global placement. No chain ends on a synchroniser's first
-stage. Every clock gate takes ``scan_en`` on its test enable, so gated
+location after global placement. Every chain ends on a flop with an
+asynchronous reset that is not a synchroniser's first stage, so ``scan_out`` is
+known after reset. Every clock gate takes ``scan_en`` on its test enable, so gated
 branches shift. The scan_shift mode runs every clock at 25 MHz (40 ns).
 
 Floorplan
@@ -688,9 +689,11 @@ both ends of the centre band are about 2.0 mm from that pin (Manhattan), and
 the ``clk0`` pin of lane 0's south macro, on the coefficient-write branch,
 about 2.6 mm. At ``LANES = 3`` the pin moves to the gap between lanes 1 and 2,
 and the far sinks at the west grow to 2.8 mm (input buffers) and 3.5 mm
-(``clk0``). The root gates are placed at the centroid of their sinks, and the
-trunk uses strong buffers on a non-default rule. Whether 3.5 ns holds is for
-the clock tree run to show.
+(``clk0``). Each clock port has a strong buffer beside its pin, the root gates sit
+beside that buffer, and a strong buffer after each gate drives the wire to its
+branch. The trunks use a non-default rule. The first whole run gave 4.11 ns of
+insertion and 0.79 ns of skew on core_clk at ss, so the 3.5 ns and 0.6 ns
+targets are still open.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

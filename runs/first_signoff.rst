@@ -148,6 +148,8 @@ What was seen
   skew lies between the gated band branches and the lanes branch.
 - Clock pin slew is over 150 ps at tt on 41 leaf pins, although the flow held the trees to
   0.22 ns at ss.
+- The IR figure is optimistic: the grid has a pin at both ends of every met5 strap, and sign-off
+  feeds it at all of them. The chip's real feed points are not known yet.
 
 The timing ECO
 --------------
