@@ -154,7 +154,47 @@ What was seen
 The timing ECO
 --------------
 
-flow/eco.tcl on the same routed database extracted -3.28 ns setup and -0.01 ns hold, and its
-repair (design, clock nets, setup, hold) reached -1.600 ns with 23 endpoints left and hold met,
-before rerouting every signal net. Its routed result and sign-off figures are recorded in
-runs/runs.rst.
+flow/eco.tcl ran on the same routed database (5,405 s at low priority beside the checks). Its
+own extraction gave -3.28 ns setup and -0.01 ns hold. Repair of design, clock nets, setup and
+hold reached -1.600 ns with 23 endpoints left and hold met, and then every signal net was routed
+again (0 router violations, antenna clean after three rounds). ``signoff run --only
+slack,electrical,clocks,antenna,routing,placement`` on its final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed (ECO=0)
+     - After the ECO
+   * - setup, func, ss
+     - -3.689 ns, 2,441 endpoints
+     - -3.486 ns, 932 endpoints, 769 ns in all
+   * - recovery, func, ss
+     - -2.953 ns, 421 endpoints
+     - -4.834 ns, 1,550 endpoints
+   * - recovery, scan_shift, ss
+     - -2.388 ns, 95 endpoints
+     - -4.184 ns, 1,407 endpoints
+   * - output setup, func, ss
+     - met
+     - -1.943 ns (in_a_ready)
+   * - setup, scan_shift, ss
+     - met
+     - -0.414 ns (por_n to a ring synchroniser)
+   * - slew over 1.5 ns at ss
+     - 8,866 pins
+     - 2,257 pins, worst 8.32 ns at a fanout buffer of a reset tree
+   * - clock pin slew at tt
+     - 353 ps, 41 pins
+     - 345 ps, 50 pins
+   * - core_clk insertion and skew at ss
+     - 4.113 and 0.791 ns
+     - 4.134 and 0.837 ns
+
+The ECO cut the failing setup endpoints by more than half, but the second route lengthened the
+reset trees' nets, which repair had sized against the first route, and recovery got worse. The
+ECO as written is therefore not used for sign-off. A next ECO must repair from the routed
+extraction and keep the wires of the nets it does not touch, which needs the router's
+incremental mode to accept the repaired database (DRT-1010 on wires with diagonal steps), or
+the causes must be removed before routing (logic out of the macro channels, reset trees built
+and repaired from extracted parasitics).

@@ -118,3 +118,13 @@ not produce that figure.
      - 0
      - \-
      - first_signoff.rst
+   * - first-signoff-eco
+     - d2899ae
+     - flow/eco.tcl on the routed database, full second route; sign-off timing and layout checks
+     - -3.486
+     - -768.7
+     - met
+     - 0
+     - 0
+     - \-
+     - first_signoff.rst

@@ -19,8 +19,9 @@ centre band.
 **Status: not signed off.** The full-size design has been taken through scan stitching, clock
 trees, routing and GDS, and one `make signoff` has run every check to a verdict
 (runs/first_signoff.rst). Timing, slew and capacitance, clock pin slew and the core_clk tree
-targets are missed, and each miss stands in signoff/pending with its figure. The RTL is frozen
-(see below).
+targets are missed, and each miss stands in signoff/pending with its figure. A timing ECO on the
+routed database halved the failing setup endpoints but made recovery worse, so it is not used
+(runs/first_signoff.rst). The RTL is frozen (see below).
 
 ## Targets and results
 
