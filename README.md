@@ -74,8 +74,8 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
 - Sign-off: `make signoff` builds the layout to GDS, runs `signoff run signoff/heuchera_dpd.toml`
   and the own checks beside it (floorplan rules, scan shift simulation, four-state simulation,
   clock skew and insertion, idle power) and prints one line for each. It takes about two hours
-  to GDS on 8 threads and another hour for the checks. `ECO=0` leaves out the timing ECO and its
-  second route.
+  to GDS on 8 threads and another hour for the checks. `ECO=1` adds the timing ECO and its
+  second route (not used for sign-off, runs/first_signoff.rst).
 - Flow stages: `make synth floorplan scan pdn global stitch place cts global_route route eco
   final gds`, each writing a checkpoint under `build/heuchera_dpd/`. A stage reruns when the
   content of its inputs changes. `LANES=3 make ...` builds another lane count.
