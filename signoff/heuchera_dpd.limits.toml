@@ -129,3 +129,16 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0   # one master for both uses, s
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# OUTLINE, FROM RTL FREEZE
+# 45% starting utilization of the frozen netlist, cells counted as their scan twins, with the
+# macros: core 2416.84 x 2015.52 um, die 2437.08 x 2037.28 um (4.965 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.18
+max = 1.22
