@@ -183,6 +183,16 @@ foreach row [list $capture_row $south_row $north_row] {
   }
 }
 
+# CAPTURE CHANNELS
+# The channel between a capture macro and the coefficient macro above it carries only their
+# port pins. Logic placed there drove wires of up to 600 um into the centre band, so the whole
+# channel gets a soft blockage and each read-data pin a buffer placed by script beside it.
+foreach index {0 1} {
+  set below [$capture($index) getBBox]
+  set above [$coef(1,$index) getBBox]
+  [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]] setSoft
+}
+
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/pins.tcl

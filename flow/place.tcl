@@ -8,9 +8,40 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Every switching port gets its own buffer, so that the outside load and drive meet a known cell.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# READ-DATA BUFFERS
+# A macro's dout1 is characterised for 27.56 fF, so each one drives a buffer placed just outside
+# the halo at the pin. The buffers are kept through repair, which would otherwise remove them.
+set block [ord::get_db_block]
+set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
+set read_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $offset}]
+    } else {
+      set y [expr {[$box yMax] + $offset}]
+    }
+    set name [string map {. _ \\ {} [ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]]_buffer
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend read_buffers $name
+  }
+}
+puts "read-data buffers: [llength $read_buffers]"
+set_dont_touch [get_cells $read_buffers]
+
 # REPAIR
+# Slew and capacitance are repaired with a margin, since routed nets come out longer than
+# the placement estimate
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 
 # DETAILED PLACEMENT

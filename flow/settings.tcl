@@ -35,6 +35,20 @@ set dont_use {
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
 }
 
+# Delay cells serve hold repair only. Taken as fanout buffers by repair_design, they put over
+# 1 ns a stage on the select and enable trees of the first routed run.
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+}
+lappend dont_use {*}$delay_cells
+
+proc repair_hold {margin} {
+  global delay_cells
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4

@@ -32,7 +32,7 @@ step "layout picture" make $build/final.png BUILD_DIR=$build
 # It runs beside the own checks, which read the same final views. An open verdict (exit 0)
 # still leaves its misses in the pending list.
 mkdir -p $build/logs
-signoff run -j $cores -D build=$build ${SIGNOFF_ARGS:-} $config > $build/logs/signoff_run.log 2>&1 &
+signoff run -j $cores -D build=$build --record ${SIGNOFF_ARGS:-} $config > $build/logs/signoff_run.log 2>&1 &
 signoff_pid=$!
 
 # OWN CHECKS
