@@ -58,8 +58,7 @@ if {[catch {
   read_db $database
   if {$propagated} { set ::clock_tree_built 1 }
   read_sdc $sdc(func)
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  source flow/rc.tcl
 
   switch $parasitics {
     spef {
@@ -67,7 +66,7 @@ if {[catch {
       read_spef $spef
     }
     extract {
-      set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+      set rules $rcx_rules(ss)
       if {![file readable $rules]} { fail "missing $rules" }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $rules

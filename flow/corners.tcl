@@ -30,8 +30,7 @@ proc load_corners {odb mode} {
   read_sdc $sdc($mode)
   set_dont_use $dont_use
   set_max_fanout $max_fanout [current_design]
-  set_wire_rc -signal -layer met1
-  set_wire_rc -clock -layer met3
+  source flow/rc.tcl
 }
 
 # Built trees: clocks propagated, and port budgets taken from the mean arrival at the registers

@@ -9,7 +9,7 @@ read_db $::env(POWER_DB)
 # EXTRACTION
 if {[info exists ::env(POWER_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
   write_spef $parasitics
   exit
 }

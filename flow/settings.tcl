@@ -25,6 +25,12 @@ set corridor_width 10.0
 set macro_grid 6.9           ;# macro top edges 0.8 um above a multiple of this routed clean
 set macro_grid_offset 0.8
 
+# EXTRACTION
+# The PDK's OpenRCX rules: max at ss, min at ff, nominal at tt
+set rcx_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules(ff) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set rcx_rules(tt) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
 # CELLS
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
@@ -69,7 +75,5 @@ proc load_design {odb mode} {
   set_dont_use $dont_use
   set_max_fanout $max_fanout [current_design]
 
-  # Signal wires are estimated on met1, whose resistance the routed nets come close to
-  set_wire_rc -signal -layer met1
-  set_wire_rc -clock -layer met3
+  source flow/rc.tcl
 }

@@ -8,8 +8,7 @@ read_liberty [expr {$corner eq "ss" ? $slow_lib : "$pdk/sky130_fd_sc_hd/lib/sky1
 read_liberty $sram_lib
 read_db $build/$stage.odb
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+source flow/rc.tcl
 if {$stage eq "placed"} {
   read_sdc $sdc($mode)
   estimate_parasitics -placement
@@ -23,8 +22,8 @@ if {$stage eq "placed"} {
   set ::clock_tree_built 1
   read_sdc $sdc($mode)
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  set parasitics "extracted parasitics (rcx_patterns.rules of the sky130hd platform), propagated clocks"
+  extract_parasitics -ext_model_file $rcx_rules($corner)
+  set parasitics "extracted parasitics ([file tail $rcx_rules($corner)]), propagated clocks"
 }
 
 set report $reports/timing_${stage}_${mode}_$corner.txt
