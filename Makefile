@@ -12,8 +12,8 @@ TIMED = /usr/bin/time -f "$@ %e s" -a -o $(LOGS)/times.txt
 
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS = $(BUILD_DIR)/views/$(SRAM).lib $(BUILD_DIR)/views/$(SRAM).lef
-SETTINGS = flow/settings.tcl
-CORNERS = flow/settings.tcl flow/corners.tcl
+SETTINGS = flow/settings.tcl flow/rc.tcl
+CORNERS = $(SETTINGS) flow/corners.tcl
 SDC = constraints/heuchera_dpd_func.sdc constraints/heuchera_dpd_scan_shift.sdc
 MODES = func scan_shift
 
@@ -27,7 +27,7 @@ floorplan_INPUTS = flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
 scan_INPUTS = flow/scan.tcl $(SETTINGS)
 pdn_INPUTS = flow/pdn.tcl $(SETTINGS)
 global_INPUTS = flow/global_place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
-stitched_INPUTS = flow/scan_stitch.tcl $(SETTINGS)
+stitched_INPUTS = flow/scan_stitch.tcl flow/reset_tree.tcl $(SETTINGS) $(SDC)
 placed_INPUTS = flow/place.tcl $(SETTINGS) $(SDC)
 cts_INPUTS = flow/cts.tcl $(CORNERS) $(SDC)
 global_route_INPUTS = flow/global_route.tcl $(CORNERS) $(SDC)
@@ -41,7 +41,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -137,6 +137,15 @@ $(BUILD_DIR)/reports/timing_final_%_ss.txt: $(BUILD_DIR)/final.odb flow/timing.t
 
 $(BUILD_DIR)/reports/timing_final_%_ff.txt: $(BUILD_DIR)/final.odb flow/timing.tcl $(SETTINGS) $(SDC)
 	MODE=$* STAGE=final CORNER=ff $(TIMED) $(OPENROAD) -log $(LOGS)/timing_final_$*_ff.log flow/timing.tcl
+
+# Reset trees on the final views, extracted, one corner a session; the func run at a corner
+# writes the SPEF that the scan_shift run reads
+RESET_REPORTS = $(foreach corner,ss ff,$(foreach mode,$(MODES),$(BUILD_DIR)/reports/reset_trees_$(mode)_$(corner).txt))
+reset_report: $(RESET_REPORTS)
+$(BUILD_DIR)/reports/reset_trees_func_%.txt: $(BUILD_DIR)/final.odb flow/reset_report.tcl $(SETTINGS) $(SDC)
+	MODE=func CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/reset_report_func_$*.log flow/reset_report.tcl
+$(BUILD_DIR)/reports/reset_trees_scan_shift_%.txt: $(BUILD_DIR)/reports/reset_trees_func_%.txt
+	MODE=scan_shift CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/reset_report_scan_shift_$*.log flow/reset_report.tcl
 
 route_estimate: $(LOGS)/route_estimate.log
 $(LOGS)/route_estimate.log: $(BUILD_DIR)/placed.odb flow/route_estimate.tcl $(SETTINGS)

@@ -539,8 +539,72 @@ that holds core and that band's DAC domain) has valid cleared asynchronously.
 The core reset clears the credit and ``in_X_ready``.
 
 In ``test_mode`` every reset synchroniser is bypassed and ``por_n`` drives each
-domain reset directly. The synchronisers sit at the centroid of their domain,
-and their output trees are built for recovery at ss and removal at ff.
+domain reset directly.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each domain's reset leaves the ``stage2`` flop of its synchroniser, passes the
+test bypass (two ``nand2`` gates after synthesis) and a buffer tree, and is
+released at the asynchronous pins of the domain's flops. The tree is built by
+script after global placement, ahead of scan stitching:
+
+* The synchroniser flops and the bypass gates of the domain are placed side by
+  side at the centroid of the domain's reset pins.
+* The reset pins are cut by recursive bisection into leaf groups of at most 14
+  pins within 80 um, each driven by a buffer at its centroid. The buffers are
+  grouped again, up to 8 at a time, until one buffer sits beside the driver.
+  Every branch of a domain has the same depth.
+* Buffers are ``buf_4`` up to 60 fF of load, ``buf_8`` up to 120 fF,
+  ``buf_12`` up to 180 fF and ``buf_16`` above. Delay cells are never used.
+* The tree nets are held (dont_touch) through placement repair, clock tree
+  synthesis and routing, so repair does not rebuild them as fanout trees.
+
+=======  ===========  ======  ==================
+Domain   Reset pins   Levels  Buffers by level
+=======  ===========  ======  ==================
+core     2,111        4       224 / 28 / 4 / 1
+ring     251          3       26 / 4 / 1
+daca     63           3       13 / 2 / 1
+dacb     63           2       8 / 1
+obs      51           3       18 / 3 / 1
+=======  ===========  ======  ==================
+
+Release is timed as recovery at ss and removal at ff, with the SDC's 5% derates.
+core_clk sets the budget, since the other clocks are two to four and a half
+times slower and their trees are shallower. The recovery time of ``sdfrtp`` on
+``RESET_B`` is negative at ss and is credited.
+
+=====================================  ========
+Recovery at ss                         ns
+=====================================  ========
+core_clk period                        11.111
+Setup uncertainty                      -0.334
+Clock skew allowance                   -0.600
+Recovery time, ``RESET_B``             +0.302
+``stage2`` clock to Q and bypass       -1.930
+Tree budget, derated                   8.549
+=====================================  ========
+
+We hold each tree to about half of that (4 ns) on the placement estimate, so
+that routed wires and the built clock tree fit in the rest. Removal needs the
+release to arrive after the capture edge by the hold uncertainty, the removal
+time and the skew.
+
+=====================================  ========
+Removal at ff                          ns
+=====================================  ========
+Hold uncertainty                       0.050
+Removal time, ``RESET_B``              0.177
+Clock skew allowance                   0.600
+Required after the launch edge         0.827
+``stage2`` clock to Q and bypass       0.551
+Shortest tree needed                   0.276
+=====================================  ========
+
+In scan shift the path starts at ``por_n``, bounded by the 10 ns maximum delay
+from the port. After the port buffer, the shared bypass gate and its wire
+(2.6 ns at ss) and the recovery credit, 7.7 ns remain for the tree.
 
 Scan
 ----

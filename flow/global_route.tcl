@@ -18,15 +18,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 
 # ANTENNAS
 # The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_all -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing

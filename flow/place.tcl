@@ -10,7 +10,8 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # READ-DATA BUFFERS
 # A macro's dout1 is characterised for 27.56 fF, so each one drives a buffer placed just outside
-# the halo at the pin. The buffers are kept through repair, which would otherwise remove them.
+# the halo at the pin. The short net into each buffer is held, so that repair keeps the buffer but
+# may still size it. A held instance would lose its supply connections in global_connect.
 set block [ord::get_db_block]
 set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
 set read_buffers {}
@@ -29,13 +30,16 @@ foreach inst [$block getInsts] {
       set y [expr {[$box yMax] + $offset}]
     }
     set name [string map {. _ \\ {} [ _ ] {}} [$inst getName]_[[$iterm getMTerm] getName]]_buffer
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name $name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+
+    # insert_buffer appends a serial number to the name it is given
+    [sta::sta_to_db_inst $buffer] rename $name
     lappend read_buffers $name
   }
 }
 puts "read-data buffers: [llength $read_buffers]"
-set_dont_touch [get_cells $read_buffers]
+set_dont_touch [get_nets -of_objects [get_pins [lmap name $read_buffers {string cat $name /A}]]]
 
 # REPAIR
 # Slew and capacitance are repaired with a margin, since routed nets come out longer than

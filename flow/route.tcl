@@ -11,7 +11,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # an incremental route, since a repair on detailed routes takes a single iteration
 set round 0
 while {[check_antennas -report_file $reports/route_antenna_$round.rpt] > 0 && $round < 3} {
-  repair_antennas -ratio_margin 10
+  repair_antennas_all -ratio_margin 10
   detailed_route -output_drc $reports/route_drc_antenna_$round.rpt -verbose 1
   incr round
 }

@@ -1,5 +1,10 @@
 source flow/settings.tcl
-read_db $build/global.odb
+load_design $build/global.odb func
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# RESET TREES
+# Built ahead of stitching, so that the chains follow the synchronisers to their new places
+source flow/reset_tree.tcl
 
 set block [ord::get_db_block]
 

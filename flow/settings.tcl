@@ -55,6 +55,22 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# ANTENNA REPAIR
+# The reset trees are dont_touch nets, built by script. Their mark is lifted while diodes go in,
+# so that repair cannot pass over a held net.
+proc repair_antennas_all {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  set result [repair_antennas {*}$args]
+  foreach net $held { $net setDoNotTouch 1 }
+  return $result
+}
+
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
