@@ -55,6 +55,162 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -balance_levels -apply_ndr root_only -repair_clock_nets
+# LEAF LEVELS
+# Where sinks are sparse the builder hangs registers on an upper net of the H-tree, beside the
+# buffers of the next level, so they see one or two stages fewer than the rest of their branch.
+# Those registers get the missing stages, at the centre of their sinks, which takes about 0.4 ns
+# out of the skew inside each gated branch.
+proc tree_level {inst} {
+  set depth 0
+  while {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+    incr depth
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set inst $driver
+  }
+  return [list [$inst getName] $depth]
+}
+proc dummy_load {inst} {
+  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+  return [expr {[regexp {clkbuf|clkinv} [[$inst getMaster] getName]] && [[$inst findITerm $output] getNet] eq "NULL"}]
+}
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [dummy_load [$iterm getInst]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return {} }
+    if {[regexp {clkbuf|sdlclkp} [$master getName]]} continue
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc add_stage {net sinks name} {
+  global block
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set stage [odb::dbInst_create $block $master $name]
+  $stage setLocation {*}[centroid $sinks]
+  $stage setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $leaf
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf
+  }
+  return $leaf
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [register_sinks $net]] == 0} continue
+  lassign [tree_level $inst] root depth
+  lappend leaves [list $net $root $depth]
+  if {![info exists deepest($root)] || $depth > $deepest($root)} { set deepest($root) $depth }
+}
+set added 0
+foreach leaf $leaves {
+  lassign $leaf net root depth
+  for {} {$depth < $deepest($root)} {incr depth} {
+    set net [add_stage $net [register_sinks $net] clkbuf_level_[incr added]]
+  }
+}
+puts "cts: $added stages added under shallow registers"
+
+# LEAF SPLITTING
+# The builder lets a leaf buffer drive sinks spread over up to 700 um where they are sparse, and such
+# leaves came out at 350 ps of slew at tt once extracted, against 150 ps. A leaf whose sinks and
+# driver span more than leaf_span um of half perimeter is split in halves across its longer side
+# until each part fits. Each part gets the leaf buffer or a copy of it on the same input net, at
+# the centre of its sinks, so the depth of the tree is kept.
+set leaf_span [ord::microns_to_dbu 100.0]
+proc centre {iterm} {
+  return [centroid [list $iterm]]
+}
+proc span {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc halve {sinks anchor} {
+  global leaf_span
+  set points [concat [list $anchor] [lmap sink $sinks {centre $sink}]]
+  lassign [span $points] width height
+  if {$width + $height <= $leaf_span || [llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+  }} $axis] $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$middle - 1}]]
+  set high [lrange $sorted $middle end]
+  set parts {}
+  foreach half [list $low $high] {
+    set points [lmap sink $half {centre $sink}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lappend parts {*}[halve $half [list $x $y]]
+  }
+  return $parts
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [dummy_load [$iterm getInst]]} continue
+    if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { set sinks {}; break }
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] < 2} continue
+  set parts [halve $sinks [centre $output]]
+  if {[llength $parts] < 2} continue
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    set points [lmap sink $part {centre $sink}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    if {$part eq [lindex $parts 0]} {
+      $inst setLocation $x $y
+      continue
+    }
+    set name [$inst getName]_split_[incr index]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $leaf
+    foreach sink $part {
+      $sink disconnect
+      $sink connect $leaf
+    }
+    incr split
+  }
+}
+puts "cts: $split leaf buffers added by splitting"
 detailed_placement
 
 # TIMING ON BUILT TREES
@@ -66,9 +222,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR AT SS AND FF
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 detailed_placement
 optimize_mirroring
 check_placement -verbose
