@@ -44,3 +44,36 @@ proc read_built_sdc {mode} {
   # Clock pins must reach 150 ps at the typical corner, about 0.22 ns at ss
   set_max_transition 0.22 -clock_path [all_clocks]
 }
+
+# SETUP REPAIR
+# Setup repair strings buf_1 rebuffer cells one after another on side paths, 30 deep on the
+# worst path after the tree, and then fails on them. Chains of three or more are removed and
+# the paths are repaired again by sizing only.
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin
+  set next {}
+  set previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set previous [[lindex $loads 0] getName] [$inst getName]
+    }
+  }
+  set chained {}
+  dict for {head _} $next {
+    if {[dict exists $previous $head]} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= 3} { lappend chained {*}$chain }
+  }
+  puts "repair_setup: [llength $chained] rebuffer cells in chains of three or more removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $margin -skip_buffering
+  }
+}

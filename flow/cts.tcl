@@ -223,7 +223,7 @@ report_worst_slack -min
 
 # REPAIR AT SS AND FF
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05
+repair_setup 0.05
 repair_hold 0.05
 detailed_placement
 optimize_mirroring
