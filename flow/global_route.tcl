@@ -6,24 +6,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # GLOBAL ROUTE
-# The incremental route after repair could not clear two gcells of overflow beside the south
-# macro row's band edge at 0.45 and 0.35 on met1 and met2, so those layers keep a little more
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
+# The same adjustments as the route estimate at placement, which showed no overflow
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
+# Repair runs without incremental routing, which stopped inside setup repair with GRT-0232,
+# and the whole design is routed again afterwards
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup 0.05
 repair_hold 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+global_route -verbose -congestion_report_file $reports/global_route_repair_congestion.rpt
 
 # ANTENNAS
 # The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
