@@ -14,15 +14,18 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
-# Repair runs without incremental routing, which stopped inside setup repair with GRT-0232,
-# and the whole design is routed again afterwards
+# The incremental routes that keep the estimate current during repair stopped setup repair
+# with GRT-0232, and with congestion allowed setup repair ran over 20 minutes without ending,
+# so setup is repaired only after the tree. The incremental routes may overflow while repair
+# runs, and the whole design is then routed again, which must not.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup 0.05
 repair_hold 0.05
 detailed_placement
+global_route -end_incremental -allow_congestion
 global_route -verbose -congestion_report_file $reports/global_route_repair_congestion.rpt
 
 # ANTENNAS
