@@ -156,8 +156,9 @@ set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
 }
+# Two mouths for each gap between macros of a row, and one over each capture channel
 set gaps [expr {2 * ($lanes - 1) + 1}]
-verdict mouths [expr {$soft == 2 * $gaps}] "$soft soft blockages for $gaps gaps between macros"
+verdict soft_blockages [expr {$soft == 2 * $gaps + 2}] "$soft soft blockages for $gaps gaps between macros and 2 capture channels"
 
 # TAPS
 # Each row needs a tap within 15 um of every point along both of its wells. A row shares one well
