@@ -41,7 +41,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -146,6 +146,11 @@ $(BUILD_DIR)/reports/reset_trees_func_%.txt: $(BUILD_DIR)/final.odb flow/reset_r
 	MODE=func CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/reset_report_func_$*.log flow/reset_report.tcl
 $(BUILD_DIR)/reports/reset_trees_scan_shift_%.txt: $(BUILD_DIR)/reports/reset_trees_func_%.txt
 	MODE=scan_shift CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/reset_report_scan_shift_$*.log flow/reset_report.tcl
+
+# Cells and area by unit, from a synthesis that keeps the units apart up to flop mapping
+size_by_unit: $(BUILD_DIR)/reports/size_by_unit.txt
+$(BUILD_DIR)/reports/size_by_unit.txt: $(BUILD_DIR)/synth.v flow/size_by_unit.tcl
+	$(TIMED) $(YOSYS) -c flow/size_by_unit.tcl -l $(LOGS)/size_by_unit.log
 
 route_estimate: $(LOGS)/route_estimate.log
 $(LOGS)/route_estimate.log: $(BUILD_DIR)/placed.odb flow/route_estimate.tcl $(SETTINGS)

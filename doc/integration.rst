@@ -69,16 +69,40 @@ and ``scan_out[11:0]``, and the shift mode runs every clock at 25 MHz. Each
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps (3.2 um
-wide, one of each net every 60 um) on the west and east edges, and the macros'
-``vccd1`` and ``vssd1`` rings are tied to them inside. The chip grid must reach
-them on met5.
+The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the
+west and east edges, and the macros' ``vccd1`` and ``vssd1`` rings are tied to
+them inside. The chip grid must reach them on met5.
 
 Each coefficient macro draws 4 mW and each capture macro 2 mW. The block's IR
 check counts 4 mW on all six macros, because both uses share one macro
 master. The block holds its static drop to 3% per rail measured from its own
 strap ends with those ends held ideal. The chip grid's drop up to the strap
 ends adds to that figure, so the chip's own budget must allow for it.
+
+Supply points
+~~~~~~~~~~~~~
+
+The sign-off IR check feeds the grid at every supply pin at once. The measured
+drop, 0.07% (1.28 mV) in the first whole sign-off run (commit d2899ae), holds
+only when the chip connects every one of these pins, on both edges:
+
+=====  =====  ======  =====  ============================  ==============
+Net    Layer  Width   Pitch  Strap centres, y in the die   Pins per edge
+=====  =====  ======  =====  ============================  ==============
+VSS    met5   3.2 um  60 um  40.88 um to 2020.88 um        34
+VDD    met5   3.2 um  60 um  70.88 um to 1990.88 um        33
+=====  =====  ======  =====  ============================  ==============
+
+That is 67 pins on the west edge and the same 67 on the east edge, 134 in all.
+The straps of the two nets alternate 30 um apart and run the full width of the
+die (2436.62 x 2037.28 um at ``LANES = 2``). Each pin is the last 3.2 um of its
+strap, a 3.2 x 3.2 um met5 square at the die edge. The counts and positions are
+those of the power grid built from commit 8a710b1 (``make pdn``), which has
+the grid and outline of the signed-off run.
+
+A sparser connection, such as one edge only or every other strap, is not
+covered by the sign-off figure. The chip must then analyse the block's drop
+with its own feed points.
 
 Hand-off views
 --------------

@@ -662,6 +662,80 @@ LANES    Cells        Macros       Core at 45%     Core at 1.2:1, on the site
 
 The outline will be fixed from the measured cell area at RTL freeze.
 
+Cell area by unit
+~~~~~~~~~~~~~~~~~
+
+At ``LANES = 2`` synthesis gives 63,332 standard cells, 1.71 times the 37,000
+of the planning estimate (made for three lanes), but 435,540 um^2 of cell
+area, 0.87 times its 0.50 mm^2. The excess is in the number of cells and not
+in their area. The average cell is 6.9 um^2 against the 13.5 um^2 assumed, because the mapping
+builds the arithmetic from small cells. 71% of the cells are 5 um^2 or smaller
+(two-input gates, ``inv_1``, ``clkbuf_1``), and 10,328 are buffers and
+inverters (41,500 um^2).
+
+The table splits the design by unit, from a run of the same synthesis
+described at the end of this section. A flop, clock gate or macro belongs to
+the unit that holds it in the RTL, and a logic cell to the unit whose flops,
+clock gates or macros it drives. Logic that drives two or more units is shown
+as shared, and the top level holds only port buffers. Areas leave out the
+macros.
+
+====================  =========  ======  =====  ===========  =====
+Unit                  Instances  Cells   Flops  Area (um^2)  Share
+====================  =========  ======  =====  ===========  =====
+``dpd_analysis``      1          16,155  1,770  107,049      24.6%
+``dpd_band_fifo``     2          10,563  2,226  84,397       19.4%
+``dpd_lane``          2          13,509  703    81,846       18.8%
+``dpd_synthesis``     1          11,362  1,433  79,369       18.2%
+``dpd_basis``         1          7,989   512    50,427       11.6%
+``dpd_input_buffer``  2          1,002   272    8,681        2.0%
+``dpd_ring``          1          669     173    6,759        1.6%
+shared logic                     1,160   0      5,163        1.2%
+``dpd_capture``       1          376     101    3,820        0.9%
+``dpd_coef_port``     1          432     91     3,761        0.9%
+``dpd_core``          1          201     32     1,617        0.4%
+``dpd_reset_ctrl``    1          116     35     1,286        0.3%
+``dpd_frame_ctrl``    1          63      27     851          0.2%
+``dpd_clock_stop``    3          12      9      293          0.1%
+top level                        12      0      60           0.0%
+total                 18         63,621  7,384  435,378      100%
+flat netlist                     63,332  7,377  435,540
+====================  =========  ======  =====  ===========  =====
+
+``dpd_core`` here is only the core's root gates and the logic between its
+units. What the numbers show:
+
+* Flops hold 37% of the cell area (7,377 flops, 160,461 um^2).
+* The band FIFOs keep their 32 words in flops, 2,048 of their 2,226 flops, so
+  they are a fifth of the area.
+* The analysis bank holds 1,024 flops in its delay lines and 448 in its DFT
+  sums, which also hold the subband samples. The synthesis bank holds 864 in
+  its delay lines and 288 in its inverse DFT sums.
+* The arithmetic units (analysis, basis, lanes, synthesis) hold 73% of the
+  area. A lane, with its complex multiplier and pair adder, is about
+  41,000 um^2.
+* The analysis and synthesis banks and the FIFOs do not scale with ``LANES``
+  and hold 62% of the area (270,815 um^2). A further lane adds about
+  41,000 um^2 and its basis terms.
+
+The floorplan counts every flop at its scan twin, 6.26 um^2 larger (7.51 um^2
+for ``dfstp``), which adds 46,173 um^2. The 481,713 um^2 that results is still
+below the planning estimate, so the estimate of cell area holds while the
+estimate of cell count does not.
+
+The figures come from ``make size_by_unit`` (``flow/size_by_unit.tcl``) at
+commit 8a710b1. The script repeats the synthesis with every unit kept as a
+module up to flop mapping, then flattens, so that ABC maps the whole design at
+once as in ``make synth``. Its total is 289 cells (0.46%) above and 163 um^2
+(0.04%) below the flat netlist, with 7 more flops and 313 more buffers and
+inverters. The script elaborates with the hierarchy kept, and optimisation
+does not cross a unit boundary before the flattening. The elaboration alone,
+flattened at once, already moves the flat netlist by 596 cells and 993 um^2.
+Keeping the units apart through logic mapping as well gives 15% more cells and 9.8% more area, and is not used. Each lane mapped alone meets
+ABC's delay target and is sized up for it (10,141 cells against 6,597), while
+for the flat design ABC's own estimate of the longest path is 68.9 ns against
+its 11.1 ns target.
+
 Rows and centre band
 ~~~~~~~~~~~~~~~~~~~~
 
