@@ -35,8 +35,11 @@ module dpd_input_buffer (
   assign count_next  = handoff ? 3'd0 : count + {2'b00, transfer};
 
   // Free words that remain once every reserved block is written. A FIFO
-  // write in this cycle lowers both terms alike, so it is left out.
-  assign credit = $signed({1'b0, fifo_free}) - $signed({3'b000, in_flight}) - (last_sample ? 7'sd4 : 7'sd0);
+  // write in this cycle lowers both terms alike, so it is left out. The
+  // count reaches 3 only in a cycle without a last sample, so that block's
+  // reservation never enters the comparison, and in_valid stays out of the
+  // subtraction on its way to in_ready.
+  assign credit = $signed({1'b0, fifo_free}) - $signed({3'b000, in_flight});
 
   always_comb begin
     ready_next = 1'b0;
