@@ -105,9 +105,9 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # FILL AND FINAL VIEWS
-# ECO=1 adds the timing ECO and its second route, which made recovery worse on the first
-# whole run, so the routed database is taken as it is by default
-ECO ?= 0
+# The final views come from the timing ECO on the routed database, which repairs on extracted
+# parasitics. ECO=0 takes the routed database as it is.
+ECO ?= 1
 FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,routed)
 
 $(STAMPS)/final_source: FORCE

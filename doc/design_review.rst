@@ -5,8 +5,8 @@ The plan was checked against the requirements, the SRAM's LEF and Liberty
 and its own budgets by working concrete failing cases through it. Findings
 R1 to R8 were raised against the first plan and S1 to S4 against the plan
 with those fixes in. T1 and T2 were found by the project's own checks on the
-first routed layout. Each row gives the case, the fix and the test or run that
-covers it. The status column names the runs that have passed.
+first routed layout, and U1 to U8 by reading that layout and its sign-off run.
+Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,69 @@ covers it. The status column names the runs that have passed.
        synchroniser's first stage.
      - four-state simulation (Icarus) on the final netlist
      - failed on the first routed netlist; the final run is in runs/runs.rst
+   * - U1
+     - Global route estimated setup WNS -0.23 ns at ss where extraction gave
+       -3.7 ns, because every signal wire was estimated as met1 and global
+       route took the LEF's layer values.
+     - high
+     - Layer, via and wire RC fitted to OpenRCX extraction by corner
+       (``flow/rc.tcl``).
+     - runs/rc_calibration.rst: 20-net table and WNS against extraction
+     - on the first routed layout the estimate reads -3.968 ns against
+       -3.689 ns extracted
+   * - U2
+     - Placement put small cells in the channels between the capture and
+       south macro rows, driving wires of up to 600 um into the centre band.
+     - high
+     - A soft blockage over each such channel and a buffer placed beside
+       every ``dout1`` pin.
+     - cell count in the channels after global placement, placed picture
+     - 10 and 252 cells before, 24 and 2 after (build at c72c406)
+   * - U3
+     - The reset trees were repair's fanout trees, mostly ``clkdlybuf4s15``
+       delay cells up to 7 deep, and missed recovery by 2.95 ns.
+     - high
+     - Each domain's tree is built by script from its synchroniser at the
+       centroid of its reset pins, and delay cells serve hold repair only.
+     - ``make reset_report`` on the final views, sign-off recovery and removal
+     - see runs/closure_pass.rst
+   * - U4
+     - Each core_clk root gate drove its own long wire from the pin, so the
+       gated branches shared nothing and skewed against each other.
+     - high
+     - A shared trunk with the gates at its end was tried and made insertion
+       worse under the calibrated estimate (5.345 ns). Not fixed.
+     - ``make clock_skew``
+     - open, listed as pending
+   * - U5
+     - The macros' ``dout1`` pins drove up to 141.9 fF against their view's
+       27.56 fF.
+     - medium
+     - A ``buf_4`` beside every ``dout1`` pin (192 in all).
+     - sign-off capacitance check
+     - see runs/closure_pass.rst
+   * - U6
+     - The sign-off run of record was not made from a clean checkout at its
+       own commit and ran without ``--record``.
+     - medium
+     - ``make signoff`` runs the command with ``--record``, and the closing
+       run is made in a fresh clone with an empty build folder.
+     - runs/signoff.csv
+     - see runs/closure_pass.rst
+   * - U7
+     - At ``LANES = 2`` synthesis gives 1.7 times the planned cell count, with
+       no account of where the cells are.
+     - medium
+     - A table of cells, flops and area by unit from a synthesis that keeps
+       the units apart up to flop mapping. The area is 0.87 times the plan's,
+       so only the count is over.
+     - ``make size_by_unit``, the plan's Cell area by unit section
+     - run at 0175814, within 0.46% of the flat cell count
+   * - U8
+     - The static IR figure rests on feeding every met5 strap at both ends,
+       which the integration notes did not require of the chip.
+     - low
+     - The integration notes list the 134 strap ends, by net, layer and
+       position, and say that a sparser connection is not covered.
+     - the integration notes' Supply points section
+     - written from the grid built at 8a710b1

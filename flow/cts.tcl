@@ -104,7 +104,7 @@ proc add_stage {net sinks name} {
   set stage [odb::dbInst_create $block $master $name]
   $stage setLocation {*}[centroid $sinks]
   $stage setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block $name]
+  set leaf [odb::dbNet_create $block clknet_$name]
   $leaf setSigType CLOCK
   [$stage findITerm A] connect $net
   [$stage findITerm X] connect $leaf
@@ -199,7 +199,7 @@ foreach inst [$block getInsts] {
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block clknet_$name]
     $leaf setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm X] connect $leaf
@@ -222,8 +222,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR AT SS AND FF
+# Setup is repaired to a margin, because global route reads the datapath about 1 ns slower than
+# the placement estimate after the tree, and repair at global route runs too long to close it there
 repair_design -slew_margin 15 -cap_margin 15
-repair_setup 0.05
+repair_setup 0.7
 repair_hold 0.05
 detailed_placement
 optimize_mirroring
@@ -231,5 +233,11 @@ check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
+
+# NAMES
+# A net that shares its name with an instance cannot be written to Verilog or SPEF
+set clashes [lmap net [$block getNets] {expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}}]
+if {[llength $clashes]} { error "[llength $clashes] nets share a name with an instance: [lrange $clashes 0 4]" }
+
 global_connect
 write_db $build/cts.odb

@@ -175,12 +175,26 @@ foreach name $torn {
   if {[dict exists $held_nets $name]} { incr torn_held }
 }
 puts "eco: wires of [llength $torn] nets torn up, $misread of them read as diagonal, $torn_held of them reset nets"
+
+# ROUTE THE CHANGES
+# The router can stop with DRT-1231 on a pin of a net whose wires were kept, where a new or moved
+# neighbour took its access. That net loses its wires as well and the route is run again.
+set attempt 0
+while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin] || [incr attempt] > 5} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} { error $message }
+  set net [$iterm getNet]
+  puts "eco: $pin has no access point, wires of [$net getName] torn up and the route run again"
+  odb::dbWire_destroy [$net getWire]
+  lappend torn [$net getName]
+}
 set file [open $reports/eco_torn_nets.txt w]
 puts $file [join [lsort $torn] \n]
 close $file
 
-# ROUTE THE CHANGES
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/eco_antenna_$round.rpt] > 0 && $round < 3} {
   repair_antennas -ratio_margin 10
