@@ -86,11 +86,44 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
-repair_design
+
+# MACRO READ DATA
+# A macro output is characterised for 27.56 fF. Where placement left its only buffer far from the pin
+# (dout0 of the coefficient macros, about 100 um away and 30 fF at sign-off), a new buffer is put just
+# outside the halo at the pin.
+set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
+set reach [ord::microns_to_dbu 40.0]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+    set farthest 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] found load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$farthest <= $reach} continue
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name read_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers buffers added beside macro outputs"
+
+repair_design -slew_margin 10 -cap_margin 10
 
 # Removing a buffer merges the global routes of its two nets, which stops on routes read back from the
-# routed database (GRT-0703), so the setup repair only sizes, swaps pins and adds cells
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+# routed database (GRT-0703), so rebuffer chains cannot be taken out again as after the tree. Setup
+# repair here only sizes, swaps pins and clones, because on the routed database of 8a710b1 it strung
+# 14 buf_1 rebuffer cells on one synthesis path and sign-off read that path 0.38 ns worse.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05
 foreach net $released { $net setDoNotTouch 0 }
 
