@@ -88,12 +88,14 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 global_route -start_incremental
 
 # MACRO READ DATA
-# A macro output is characterised for 27.56 fF. Where placement left its only buffer far from the pin
-# (dout0 of the coefficient macros, about 100 um away and 30 fF at sign-off), a new buffer is put just
-# outside the halo at the pin.
+# A macro output is characterised for 27.56 fF. Where placement left the only buffer on it far from
+# the pin (dout0 of the coefficient macros, about 100 um away and 30 fF at sign-off), that buffer is
+# moved just outside the halo at the pin, and the net's antenna diodes are removed for antenna repair
+# to place again. A new buffer there instead added a stage to the coefficient read paths, which
+# have no slack to spare.
 set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
 set reach [ord::microns_to_dbu 40.0]
-set pin_buffers 0
+set moved {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -102,20 +104,29 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+    set loads {}
+    set diodes {}
     set farthest 0
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
+      if {[string match *diode* [[[$load getInst] getMaster] getName]]} {
+        lappend diodes [$load getInst]
+        continue
+      }
+      lappend loads [$load getInst]
       lassign [$load getAvgXY] found load_x load_y
       set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {$farthest <= $reach} continue
+    if {$farthest <= $reach || [llength $loads] != 1} continue
+    set buffer [lindex $loads 0]
+    if {![string match *__buf_* [[$buffer getMaster] getName]]} continue
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name read_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr pin_buffers
+    $buffer setLocation $x $y
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+    dict set moved [$buffer getName] 1
   }
 }
-puts "eco: $pin_buffers buffers added beside macro outputs"
+puts "eco: [dict size $moved] buffers moved beside macro outputs"
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -143,6 +154,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[dict exists $moved $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
