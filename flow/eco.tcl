@@ -86,48 +86,6 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
-
-# MACRO READ DATA
-# A macro output is characterised for 27.56 fF. Where placement left the only buffer on it far from
-# the pin (dout0 of the coefficient macros, about 100 um away and 30 fF at sign-off), that buffer is
-# moved just outside the halo at the pin, and the net's antenna diodes are removed for antenna repair
-# to place again. A new buffer there instead added a stage to the coefficient read paths, which
-# have no slack to spare.
-set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
-set reach [ord::microns_to_dbu 40.0]
-set moved {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
-    set loads {}
-    set diodes {}
-    set farthest 0
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      if {[string match *diode* [[[$load getInst] getMaster] getName]]} {
-        lappend diodes [$load getInst]
-        continue
-      }
-      lappend loads [$load getInst]
-      lassign [$load getAvgXY] found load_x load_y
-      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    if {$farthest <= $reach || [llength $loads] != 1} continue
-    set buffer [lindex $loads 0]
-    if {![string match *__buf_* [[$buffer getMaster] getName]]} continue
-    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    $buffer setLocation $x $y
-    foreach diode $diodes { odb::dbInst_destroy $diode }
-    dict set moved [$buffer getName] 1
-  }
-}
-puts "eco: [dict size $moved] buffers moved beside macro outputs"
-
 repair_design -slew_margin 10 -cap_margin 10
 
 # Removing a buffer merges the global routes of its two nets, which stops on routes read back from the
@@ -154,7 +112,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[dict exists $moved $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
