@@ -83,7 +83,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -128,6 +132,55 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   lappend torn $name
 }
+
+# NEIGHBOURS
+# A new, resized or moved cell can take the access of a pin beside it whose wires were kept, and the
+# router then stops with DRT-1231 (a reset pin next to a hold buffer on 150e144). The nets of every
+# cell within 3 um of a changed one lose their wires too.
+set margin [ord::microns_to_dbu 3.0]
+set bin [ord::microns_to_dbu 20.0]
+set bins {}
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set torn_neighbours 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend torn [$net getName]
+    incr torn_neighbours
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, wires of $torn_neighbours more nets torn up"
 
 # A kept wire that the router would read with a diagonal step is torn up as well. The walk below
 # follows the router's reader, which ends a segment at a turn only when the next point has no extension.
@@ -179,20 +232,7 @@ foreach name $torn {
 puts "eco: wires of [llength $torn] nets torn up, $misread of them read as diagonal, $torn_held of them reset nets"
 
 # ROUTE THE CHANGES
-# The router can stop with DRT-1231 on a pin of a net whose wires were kept, where a new or moved
-# neighbour took its access. That net loses its wires as well and the route is run again.
-set attempt 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin] || [incr attempt] > 5} {
-    error $message
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} { error $message }
-  set net [$iterm getNet]
-  puts "eco: $pin has no access point, wires of [$net getName] torn up and the route run again"
-  odb::dbWire_destroy [$net getWire]
-  lappend torn [$net getName]
-}
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set file [open $reports/eco_torn_nets.txt w]
 puts $file [join [lsort $torn] \n]
 close $file
