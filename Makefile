@@ -105,9 +105,9 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # FILL AND FINAL VIEWS
-# The final views come from the timing ECO on the routed database, which repairs on extracted
-# parasitics. ECO=0 takes the routed database as it is.
-ECO ?= 1
+# ECO=1 takes the final views from the timing ECO on the routed database. Its detailed route
+# stops with DRT-1231 on the current layout, so the routed database is taken as it is by default.
+ECO ?= 0
 FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,routed)
 
 $(STAMPS)/final_source: FORCE

@@ -231,11 +231,12 @@ foreach name $torn {
 }
 puts "eco: wires of [llength $torn] nets torn up, $misread of them read as diagonal, $torn_held of them reset nets"
 
-# ROUTE THE CHANGES
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set file [open $reports/eco_torn_nets.txt w]
 puts $file [join [lsort $torn] \n]
 close $file
+
+# ROUTE THE CHANGES
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 set round 0
 while {[check_antennas -report_file $reports/eco_antenna_$round.rpt] > 0 && $round < 3} {
