@@ -5,7 +5,7 @@ The plan was checked against the requirements, the SRAM's LEF and Liberty
 and its own budgets by working concrete failing cases through it. Findings
 R1 to R8 were raised against the first plan and S1 to S4 against the plan
 with those fixes in. T1 and T2 were found by the project's own checks on the
-first routed layout, and U1 to U8 by reading that layout and its sign-off run.
+first routed layout, and U1 to U9 by reading that layout and its sign-off run.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -163,7 +163,9 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        (``flow/rc.tcl``).
      - runs/rc_calibration.rst: 20-net table and WNS against extraction
      - on the first routed layout the estimate reads -3.968 ns against
-       -3.689 ns extracted
+       -3.689 ns extracted. On clean-8a710b1 global route read -1.12 ns and
+       sign-off -0.445 ns, so the estimate is now pessimistic on the datapath
+       and setup is repaired to a margin after the tree
    * - U2
      - Placement put small cells in the channels between the capture and
        south macro rows, driving wires of up to 600 um into the centre band.
@@ -171,7 +173,7 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - A soft blockage over each such channel and a buffer placed beside
        every ``dout1`` pin.
      - cell count in the channels after global placement, placed picture
-     - 10 and 252 cells before, 24 and 2 after (build at c72c406)
+     - 10 and 252 cells before, 24 and 2 after (build at 68a4b54)
    * - U3
      - The reset trees were repair's fanout trees, mostly ``clkdlybuf4s15``
        delay cells up to 7 deep, and missed recovery by 2.95 ns.
@@ -179,7 +181,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - Each domain's tree is built by script from its synchroniser at the
        centroid of its reset pins, and delay cells serve hold repair only.
      - ``make reset_report`` on the final views, sign-off recovery and removal
-     - see runs/closure_pass.rst
+     - recovery +6.044 ns (func) and +4.010 ns (scan_shift) on clean-150e144,
+       runs/closure_pass.rst
    * - U4
      - Each core_clk root gate drove its own long wire from the pin, so the
        gated branches shared nothing and skewed against each other.
@@ -187,14 +190,15 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - A shared trunk with the gates at its end was tried and made insertion
        worse under the calibrated estimate (5.345 ns). Not fixed.
      - ``make clock_skew``
-     - open, listed as pending
+     - open, listed as pending: 4.776 ns and 1.098 ns on clean-150e144
    * - U5
      - The macros' ``dout1`` pins drove up to 141.9 fF against their view's
        27.56 fF.
      - medium
      - A ``buf_4`` beside every ``dout1`` pin (192 in all).
      - sign-off capacitance check
-     - see runs/closure_pass.rst
+     - 0 pins over on clean-150e144. ``dout0`` has no such buffer, and three
+       of its pins were over on clean-8a710b1, so it is open for placement
    * - U6
      - The sign-off run of record was not made from a clean checkout at its
        own commit and ran without ``--record``.
@@ -202,7 +206,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - ``make signoff`` runs the command with ``--record``, and the closing
        run is made in a fresh clone with an empty build folder.
      - runs/signoff.csv
-     - see runs/closure_pass.rst
+     - clean-150e144 (runs/closure_pass.rst), with ``ECO=0`` given on the
+       command line after the ECO stopped in routing
    * - U7
      - At ``LANES = 2`` synthesis gives 1.7 times the planned cell count, with
        no account of where the cells are.
@@ -220,3 +225,11 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        position, and say that a sparser connection is not covered.
      - the integration notes' Supply points section
      - written from the grid built at 8a710b1
+   * - U9
+     - CI took 1,627 s on a loaded machine, against an aim of 20 minutes, and
+       the flow through placement has grown since.
+     - low
+     - None needed yet. Placement with repair now takes 377 s against 96 s
+       in the first run, and the stitch stage with the reset trees 34 s.
+     - ``.ci/run`` from a clean clone
+     - 1,479 s at 7e8a5de, 4 passed, with the sign-off decks running beside it

@@ -570,6 +570,9 @@ dacb     63           2       8 / 1
 obs      51           3       18 / 3 / 1
 =======  ===========  ======  ==================
 
+The levels and buffer counts follow the placement and come from one build. The closing run's
+trees are tabulated in its run record.
+
 Release is timed as recovery at ss and removal at ff, with the SDC's 5% derates.
 core_clk sets the budget, since the other clocks are two to four and a half
 times slower and their trees are shallower. The recovery time of ``sdfrtp`` on
@@ -832,6 +835,25 @@ beside that buffer, and a strong buffer after each gate drives the wire to its
 branch. The trunks use a non-default rule. The first whole run gave 4.11 ns of
 insertion and 0.79 ns of skew on core_clk at ss, so the 3.5 ns and 0.6 ns
 targets are still open.
+
+The insertion budget of core_clk at ss is split by stage as below. It leaves
+0.55 ns of the 3.5 ns target for the difference between the gated branches and
+for the macro ``clk`` pins, which sit at the far ends of the rows.
+
+=============================================  ===========
+Stage                                          Budget (ns)
+=============================================  ===========
+Port buffer (``buf_16`` beside the pin)        0.45
+Trunk from the pin to the centre band          0.55
+Root gate and the buffer after it              0.40
+Tree levels down to the leaf buffers           1.10
+Leaf buffer and leaf wires                     0.45
+Total                                          2.95
+=============================================  ===========
+
+The closing run reached 4.776 ns, because the tree builder pads the ungated control branch with
+a chain of ``clkbuf_16`` delay buffers to match the gated branches, and the stages added under
+shallow registers lengthen every branch.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

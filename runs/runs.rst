@@ -128,3 +128,53 @@ not produce that figure.
      - 0
      - \-
      - first_signoff.rst
+   * - clean-8a710b1
+     - 8a710b1
+     - ``make signoff ECO=0`` in a fresh clone; GDS and every check, final netlist unreadable
+     - -0.445
+     - -20.12
+     - +0.020
+     - 0
+     - 1 (npc.2)
+     - 622,620
+     - closure_pass.rst
+   * - eco-trial-1
+     - 8a710b1 (routed), the ECO of 150e144
+     - flow/eco.tcl on clean-8a710b1's routed database; sign-off timing and layout checks
+     - -0.829
+     - -4.11
+     - met
+     - 0
+     - \-
+     - \-
+     - closure_pass.rst
+   * - eco-trial-2
+     - 8a710b1 (routed), the ECO of 7ccb86d
+     - as eco-trial-1, setup repair by sizing only
+     - -0.410
+     - -2.74
+     - +0.030
+     - 0
+     - \-
+     - \-
+     - closure_pass.rst
+   * - cts-margin-trial
+     - 8a710b1's placement, tree stage with 0.7 ns of setup margin
+     - clock trees and global route, 6 threads
+     - -0.85 (global route)
+     - -79.09
+     - +0.04
+     - 0
+     - \-
+     - \-
+     - closure_pass.rst
+   * - clean-150e144
+     - 150e144 to routing, 7ccb86d (ECO=0) from there
+     - ``make signoff``; GDS and every check; three ECO scripts stopped in routing
+     - -0.733
+     - -6.415
+     - +0.012
+     - 0
+     - 0
+     - 635,440
+     - closure_pass.rst
