@@ -362,7 +362,7 @@ which the lane reads, and the other is the shadow bank, which is the only one
 the ring can reach. A write of ``COEF_CMD`` crosses to the core, performs one
 access on port 0 of the shadow macro of the lane in ``COEF_ADDR`` and returns.
 ``STATUS`` bit 14 is 1 from the commit until the access has returned, at most
-6 ring_clk cycles (three core_clk edges to synchronise, four for the access,
+6 ring_clk cycles (three core_clk edges to synchronise, five for the access,
 three ring_clk edges back), and a read result is then in ``COEF_DATA``.
 
 ``COEF_CMD`` is REFUSED when ``COEF_ADDR`` names a lane of ``LANES`` or above,

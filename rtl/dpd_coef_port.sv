@@ -22,6 +22,7 @@ module dpd_coef_port #(
   output logic                        write_enable_n,
   output logic [8:0]                  write_address,
   output logic [31:0]                 write_data,
+  output logic                        port0_capture,   // lanes take port 0 read data
   input  logic [64*LANES-1:0]         port0_data
 );
 
@@ -32,8 +33,8 @@ module dpd_coef_port #(
   logic       request_sync;
   logic       seen;
   logic [1:0] settle;
-  logic [1:0] step;
-  logic [1:0] step_next;
+  logic [2:0] step;
+  logic [2:0] step_next;
   logic       start;
   logic [1:0] target_lane;
   logic       target_bank;
@@ -44,24 +45,27 @@ module dpd_coef_port #(
 
   dpd_sync u_request_sync (.clk(core_clk), .rst_n(rst_n), .d(coef_req_tgl), .q(request_sync));
 
-  assign start = settle == 2'd3 && step == 2'd0 && request_sync != seen;
+  assign start = settle == 2'd3 && step == 3'd0 && request_sync != seen;
 
   always_comb begin
     step_next = step;
     if (start) begin
-      step_next = 2'd1;
-    end else if (step != 2'd0) begin
-      step_next = step + 2'd1;
+      step_next = 3'd1;
+    end else if (step == 3'd4) begin
+      step_next = 3'd0;
+    end else if (step != 3'd0) begin
+      step_next = step + 3'd1;
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle       <= '0;
-      seen         <= 1'b0;
-      coef_ack_tgl <= 1'b0;
-      step         <= '0;
-      gate         <= 1'b0;
+      settle        <= '0;
+      seen          <= 1'b0;
+      coef_ack_tgl  <= 1'b0;
+      step          <= '0;
+      gate          <= 1'b0;
+      port0_capture <= 1'b0;
       target_lane  <= '0;
       target_bank  <= 1'b0;
       target_write <= 1'b0;
@@ -71,15 +75,16 @@ module dpd_coef_port #(
         seen         <= request_sync;
         coef_ack_tgl <= request_sync;
       end
-      step <= step_next;
-      gate <= step_next != 2'd0;
+      step          <= step_next;
+      gate          <= step_next != 3'd0;
+      port0_capture <= step_next == 3'd3 && !target_write;
       if (start) begin
         seen         <= request_sync;
         target_lane  <= coef_lane;
         target_bank  <= !bank_request;
         target_write <= coef_write;
       end
-      if (step == 2'd3) begin
+      if (step == 3'd4) begin
         coef_ack_tgl <= seen;
       end
     end
@@ -93,7 +98,7 @@ module dpd_coef_port #(
       write_enable_n <= 1'b1;
     end else begin
       write_select_n <= '1;
-      if (step == 2'd1) begin
+      if (step == 3'd1) begin
         write_select_n[target_macro] <= 1'b0;
         write_enable_n                           <= !target_write;
       end
@@ -101,17 +106,19 @@ module dpd_coef_port #(
   end
 
   always_ff @(posedge write_clk) begin
-    if (step == 2'd1) begin
+    if (step == 3'd1) begin
       write_address <= coef_addr;
       write_data    <= coef_wdata;
     end
   end
 
   // READ DATA
+  // The macro is read at the third gated edge, the lanes take its output beside the macro at
+  // the fourth and the selected word crosses the die to this register at the fifth.
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_rdata <= '0;
-    end else if (step == 2'd3 && !target_write) begin
+    end else if (step == 3'd4 && !target_write) begin
       coef_rdata <= port0_data[32*target_macro +: 32];
     end
   end

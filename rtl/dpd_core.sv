@@ -193,6 +193,7 @@ module dpd_core #(
   logic                        write_enable_n;
   logic [8:0]                  write_address;
   logic [31:0]                 write_data;
+  logic                        port0_capture;
   logic [64*LANES-1:0]         port0_data;
 
   assign lane_sum_i[0] = '0;
@@ -226,6 +227,7 @@ module dpd_core #(
       .write_enable_n (write_enable_n),
       .write_address  (write_address),
       .write_data     (write_data),
+      .port0_capture  (port0_capture),
       .port0_data     (port0_data[DATA +: 64])
     );
   end
@@ -287,6 +289,7 @@ module dpd_core #(
     .write_enable_n (write_enable_n),
     .write_address  (write_address),
     .write_data     (write_data),
+    .port0_capture  (port0_capture),
     .port0_data     (port0_data)
   );
 

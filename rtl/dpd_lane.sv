@@ -28,6 +28,7 @@ module dpd_lane #(
   input  logic                        write_enable_n,
   input  logic [8:0]                  write_address,
   input  logic [31:0]                 write_data,
+  input  logic                        port0_capture,
   output logic [1:0][31:0]            port0_data
 );
 
@@ -38,6 +39,7 @@ module dpd_lane #(
   logic [1:0]        read_select_n;
   logic [1:0][1:0]   subband_high;
   logic              bank_data;
+  logic [1:0][31:0]  port0_read;
   logic [1:0][31:0]  port1_data;
   logic [31:0]       coefficient;
 
@@ -82,7 +84,7 @@ module dpd_lane #(
     .wmask0 (4'hf),
     .addr0  (write_address),
     .din0   (write_data),
-    .dout0  (port0_data[0]),
+    .dout0  (port0_read[0]),
     .clk1   (clk),
     .csb1   (read_select_n[0]),
     .addr1  ({subband_high[0], read_address[6:0]}),
@@ -96,12 +98,19 @@ module dpd_lane #(
     .wmask0 (4'hf),
     .addr0  (write_address),
     .din0   (write_data),
-    .dout0  (port0_data[1]),
+    .dout0  (port0_read[1]),
     .clk1   (clk),
     .csb1   (read_select_n[1]),
     .addr1  ({subband_high[1], read_address[6:0]}),
     .dout1  (port1_data[1])
   );
+
+  // PORT 0 READ DATA
+  always_ff @(posedge write_clk) begin
+    if (port0_capture) begin
+      port0_data <= port0_read;
+    end
+  end
 
   // READ DATA SELECT
   always_ff @(posedge clk) begin
