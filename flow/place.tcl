@@ -9,8 +9,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # READ-DATA BUFFERS
-# A macro's dout1 is characterised for 27.56 fF, so each one drives a buffer placed just outside
-# the halo at the pin. The short net into each buffer is held, so that repair keeps the buffer but
+# A macro's read data is characterised for 27.56 fF, so each dout0 and dout1 pin drives a buffer
+# placed just outside the halo at the pin. The short net into each buffer is held, so that repair keeps the buffer but
 # may still size it. A held instance would lose its supply connections in global_connect.
 set block [ord::get_db_block]
 set offset [ord::microns_to_dbu [expr {$halo + 2.0}]]
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+    if {![string match dout* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
