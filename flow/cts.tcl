@@ -55,6 +55,77 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -balance_levels -apply_ndr root_only -repair_clock_nets
+
+# DELAY BUFFERS
+# The builder's delay chains are timed before the leaf passes below and overshot by up to 1.1 ns
+# on core_clk. They are taken out, and the branches are balanced once the tree is complete.
+set chains 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr chains
+}
+puts "cts: $chains delay buffers removed"
+
+# ROOT GATES ON THE PORT BUFFER
+# The builder buffers the net from each port buffer to its root gates as a tree of its own, two
+# stages for gates that sit beside the port buffer. Each gate goes back onto the port buffer's net
+# and the stages that are left without loads are removed.
+proc dummy_load {inst} {
+  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+  return [expr {[regexp {clkbuf|clkinv} [[$inst getMaster] getName]] && [[$inst findITerm $output] getNet] eq "NULL"}]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return ""
+}
+proc tree_buffer {inst} {
+  return [regexp {^(clkbuf|delaybuf)_} [$inst getName]]
+}
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  while {[set driver [driver_of $net]] ne "" && [tree_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+}
+set removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}}]
+    if {[llength [lmap load $loads {expr {[dummy_load $load] ? [continue] : $load}}]]} continue
+    lappend idle [list [$inst getName] [$net getName] [lmap load $loads {$load getName}]]
+  }
+  if {[llength $idle] == 0} break
+  foreach entry $idle {
+    lassign $entry name net_name dummies
+    foreach dummy $dummies { odb::dbInst_destroy [$block findInst $dummy] }
+    odb::dbNet_destroy [$block findNet $net_name]
+    odb::dbInst_destroy [$block findInst $name]
+    incr removed
+  }
+}
+puts "cts: $removed tree buffers between port buffers and root gates removed"
+
 # LEAF LEVELS
 # Where sinks are sparse the builder hangs registers on an upper net of the H-tree, beside the
 # buffers of the next level, so they see one or two stages fewer than the rest of their branch.
@@ -72,10 +143,6 @@ proc tree_level {inst} {
     set inst $driver
   }
   return [list [$inst getName] $depth]
-}
-proc dummy_load {inst} {
-  set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
-  return [expr {[regexp {clkbuf|clkinv} [[$inst getMaster] getName]] && [[$inst findITerm $output] getNet] eq "NULL"}]
 }
 proc register_sinks {net} {
   set sinks {}
@@ -211,6 +278,127 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $split leaf buffers added by splitting"
+detailed_placement
+
+# BRANCH BALANCING
+# Each fork of the trunks (the first net below a port buffer or a root gate that branches) has its
+# branches aligned on the latest sink by a chain of clkbuf_16 at the branch's input, timed on the
+# placement estimate. Aligning the latest sinks keeps the insertion delay of the slowest branch and
+# leaves the widest branch's own spread as the skew. A stage is added only for 70% of its delay or
+# more, so that no branch ends far behind the slowest.
+proc late_rise {pin} {
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\s(\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} continue
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return $latest
+}
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+proc sink_arrivals {} {
+  with_output_to_variable worst { report_worst_slack -max }
+  set pins [all_registers -clock_pins]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {clk0 clk1} { lappend pins [get_pins "[$inst getName]/$name"] }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set time [late_rise $pin]
+    if {$time ne ""} { dict set arrivals [plain [get_full_name $pin]] $time }
+  }
+  return $arrivals
+}
+proc branch_latest {iterm arrivals} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {clkbuf|__buf_|sdlclkp|clkinv} [$master getName]]} {
+    set key [plain "[$inst getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : ""}]
+  }
+  if {[dummy_load $inst]} { return "" }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} { return "" }
+  set latest ""
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set time [branch_latest $load $arrivals]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} { set latest $time }
+  }
+  return $latest
+}
+proc balance_fork {net step arrivals} {
+  global block
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [dummy_load [$iterm getInst]]} continue
+    set latest [branch_latest $iterm $arrivals]
+    if {$latest ne ""} { lappend branches [list $iterm $latest] }
+  }
+  if {[llength $branches] < 2} return
+  set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+  foreach branch $branches {
+    lassign $branch iterm latest
+    set stages [expr {int(($target - $latest) / $step + 0.3)}]
+    puts [format "cts: fork %s branch %s/%s latest %.3f ns, %d stages" [$net getName] \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $latest $stages]
+    if {$stages == 0} continue
+    lassign [$iterm getAvgXY] found x y
+    set driver $net
+    for {set index 0} {$index < $stages} {incr index} {
+      set name clkbuf_balance_[incr ::balance_stages]
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_$name]
+      $output setSigType CLOCK
+      [$stage findITerm A] connect $driver
+      [$stage findITerm X] connect $output
+      set driver $output
+    }
+    $iterm disconnect
+    $iterm connect $driver
+  }
+}
+
+# A fork may lie below a repeater that repair put on the trunk
+proc fork_below {net} {
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" && ![dummy_load [$iterm getInst]] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![regexp {__(clk)?buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} { return $net }
+    set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
+}
+
+# Gate forks first, since the port forks see the gated branches through them
+set gate_forks {}
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} { lappend gate_forks [fork_below [[[$load getInst] getFirstOutput] getNet]] }
+  }
+}
+set port_forks {}
+foreach clock {core_clk daca_clk dacb_clk obs_clk ring_clk} {
+  set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  lappend port_forks [fork_below [[[[lindex $loads 0] getInst] getFirstOutput] getNet]]
+}
+set balance_stages 0
+set balance_step 0.22
+read_built_sdc func
+foreach forks [list $gate_forks $port_forks] {
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals]
+  foreach net $forks { balance_fork $net $balance_step $arrivals }
+}
+puts "cts: $balance_stages balancing stages added"
 detailed_placement
 
 # TIMING ON BUILT TREES
