@@ -1,108 +1,119 @@
-Heuchera-DPD firmware sequences
-===============================
+Heuchera-DPD reset and clock-stop sequence
+==========================================
 
-Firmware drives the block through the register ring alone. Every access is one
-six-byte packet, and its served header carries a status. BUSY means the same
-packet should be sent again later, and REFUSED means the block is in the wrong
-state for it. ``CTRL`` holds four bits, so every ``CTRL`` write is a
-read-modify-write, and it answers BUSY while a coefficient access is pending.
-Register and bit names are those of the Heuchera-DPD interface.
+Firmware reaches the block only through the register ring, one six-byte
+packet per access. The served header carries a status. BUSY asks for the same
+packet again, and REFUSED means that the block is in the wrong state for it.
+``CTRL`` holds all four control bits, so every ``CTRL`` write is a
+read-modify-write. Register and bit names are those of the Heuchera-DPD
+interface. Durations are worst cases in ring_clk cycles (50 ns at 20 MHz),
+counted from the ring_clk edge at which the write commits, or from the rise
+of ``por_n``.
 
-Power-up
+Each request is followed by a poll of ``STATUS`` until the bits below read
+the value given. A poll that runs past its limit means that a clock the step needs is
+stopped.
+
+=====================  ===============================  ==============================
+After                  Poll ``STATUS`` until            Limit
+=====================  ===============================  ==============================
+``por_n`` rises        bits 10:8 are 0, and bit 11      6 cycles (300 ns)
+                       if obs_clk runs
+band on or off         bit 5 (A) or 6 (B) is 0          7 cycles (350 ns)
+``obs_run`` change     bit 7 is 0                       5 cycles (250 ns) while
+                                                        obs_clk runs
+``COEF_CMD``           bit 14 is 0                      6 cycles (300 ns)
+``bank_sel`` change    bit 4 is 0                       9 cycles (450 ns)
+``CAP_CTRL`` start     bits 13:12 are 2 or 3            1,028 obs_clk and 5 ring_clk
+                                                        cycles (23.1 us at 45 MHz)
+``RESET`` write        bit 15 is 0, then bits 11:4      11 to 46 cycles, then 5 more
+                       are 0                            (see Domain resets)
+=====================  ===============================  ==============================
+
+Power-on
 --------
 
-#. Run ring_clk, core_clk, daca_clk and dacb_clk, and hold ``por_n`` low for
+#. Run core_clk, daca_clk, dacb_clk and ring_clk, and hold ``por_n`` low for
    at least 100 ns. obs_clk may be stopped.
-#. Release ``por_n`` and read ``ID``. It returns ``0x48440000 + LANES``.
-#. Read ``STATUS`` until it reads 0x00000, a few ring_clk cycles after the
-   release. Without obs_clk it reads 0x00800 (obs in reset) until obs_clk has
-   run, which is normal.
+#. Wait two ring_clk cycles after ``por_n`` rises before the first packet. A
+   packet whose header arrives earlier is lost.
+#. Read ``ID``, which returns ``0x48440000 + LANES``.
+#. Poll ``STATUS`` as in the table. It then reads 0x00000, or 0x00800 while
+   obs_clk has not run.
 
-Both bands are off, bank 0 is active and the capture is IDLE. The coefficient
-macros hold no defined data yet.
+Both bands are off, ``obs_run`` is 0, bank 0 is active and the capture is
+IDLE. The coefficient macros are not cleared, so both banks are loaded
+before a band is switched on. We load bank 1, swap, and load bank 0 with the
+same words.
 
-Loading coefficients
---------------------
+Coefficients and bank swap
+--------------------------
 
-Coefficients are written to the shadow bank, which is the bank that
-``CTRL.bank_sel`` does not name. For each word:
+#. For each word, write ``COEF_ADDR`` (lane in bits 10:9, word in 8:0),
+   ``COEF_DATA`` and ``COEF_CMD`` = 1, then poll bit 14. A read takes
+   ``COEF_CMD`` = 2, the same poll and a read of ``COEF_DATA``. Only the
+   shadow bank, the one that ``CTRL.bank_sel`` does not name, can be reached.
+#. To swap, write ``CTRL`` with ``bank_sel`` inverted and poll bit 4. Bit 3
+   then equals ``bank_sel``, and the old active bank is the shadow bank.
 
-#. Write ``COEF_ADDR`` with the lane in bits 10:9 and the word address in bits
-   8:0.
-#. Write ``COEF_DATA``.
-#. Write ``COEF_CMD`` = 1.
-#. Read ``STATUS`` until bit 14 is 0, or send the next ``COEF_ADDR`` write and
-   repeat it while it answers BUSY.
+The ``CTRL`` write is BUSY while bit 14 is 1, and ``COEF_CMD`` is BUSY while
+bit 4 is 1. A swap completes with the bands on or off.
 
-A read of the shadow bank is the same with ``COEF_CMD`` = 2, followed by a read
-of ``COEF_DATA`` once bit 14 is 0. A word costs about four six-byte packets,
-1.2 us at 20 MHz, so one bank of 2 x 512 words at ``LANES = 2`` loads in about
-1.2 ms.
+DAC clock stop and restart
+--------------------------
 
-Bank swap
----------
+The chip keeps daca_clk and dacb_clk running. The block stops its own copy of
+a band's clock behind a clock gate.
 
-#. Wait until ``STATUS`` bit 14 is 0.
-#. Write ``CTRL`` with ``bank_sel`` inverted and the other bits unchanged.
-#. Read ``STATUS`` until bit 4 (swap pending) is 0.
+#. To stop band A, clear ``band_on_a`` (bit 0) in ``CTRL`` and poll bit 5.
+   Bit 0 is then 0 and ``dac_a_valid`` stays 0. The words in the FIFO and a
+   partial input block are kept.
+#. To restart it, set ``band_on_a`` again and poll bit 5. Bit 0 is then 1,
+   and the DAC resumes with the next word of the stream, or once 8 words are
+   queued if it had not started.
 
-The swap completes with the bands on or off. Until it does, ``COEF_CMD``
-answers BUSY. After it the old active bank is the shadow bank. At power-up we
-load bank 1, swap, and then load bank 0 with the same set, so that both banks
-hold valid data.
+Band B is alike with ``band_on_b`` (bit 1), bit 6 and bit 1. Bit 16 or 17
+falls once the core has drained the stopped band into its FIFO, and firmware
+need not wait for it. The last value written wins.
 
-Band on and off
----------------
-
-#. Write ``CTRL`` with ``band_on_a`` (bit 0) or ``band_on_b`` (bit 1) set or
-   cleared.
-#. Read ``STATUS`` until bit 5 (band A) or bit 6 (band B) is 0. Bit 0 or 1
-   then shows the DAC clock gate. After band off, bit 16 or 17 falls once the
-   core has drained the band into its FIFO.
-
-After band on the source may send at once, since ``in_X_ready`` gates it.
-After band off a partial block stays in the block and the DAC keeps the words
-not yet delivered. Both resume with the next band on.
-
-Capture
--------
+Observation clock and capture
+-----------------------------
 
 #. Start obs_clk at the observation ADC.
-#. Write ``CTRL`` with ``obs_run`` (bit 2) set, and read ``STATUS`` until bit
-   2 is 1.
-#. Write ``CAP_CTRL`` = 1. REFUSED means a capture is still BUSY.
-#. Read ``STATUS`` until bits 13:12 read 2 (DONE) or 3 (ABORTED).
+#. Set ``obs_run`` (bit 2) in ``CTRL`` and poll bit 7. Bit 2 is then 1.
+#. Write ``CAP_CTRL`` = 1 (REFUSED while a capture is BUSY) and poll bits
+   13:12 for 2 (DONE) or 3 (ABORTED).
 #. In DONE, write ``CAP_ADDR`` = 0 and read ``CAP_DATA`` 1,024 times.
-#. Write ``CTRL`` with ``obs_run`` cleared, and read ``STATUS`` until bit 2
-   is 0.
+#. Clear ``obs_run`` and poll bit 7. Bit 2 is then 0.
 #. Stop obs_clk.
 
-obs_clk must never stop while ``STATUS`` bit 2 is 1. If it does, a running
-capture stays BUSY, and an obs reset (below) returns it to ABORTED.
+A change of ``obs_run`` made while obs_clk is stopped stays pending in bit 7
+until obs_clk runs. obs_clk must not stop while bit 2 is 1. If it does, a
+writing capture stays BUSY until an obs reset moves it to ABORTED.
 
 Domain resets
 -------------
 
 #. Write ``RESET`` with bit 0 (core), 1 (daca), 2 (dacb) or 3 (obs) set, or
-   several together.
-#. Read ``STATUS`` until bit 15 is 0. ``RESET`` reads 0 at the same point.
+   several together. It answers BUSY while a sequence runs.
+#. Poll bit 15 until it is 0. ``RESET`` reads 0 from then on.
+#. Poll bits 11:4 until they are 0, within 5 more cycles. Leave out bits 11
+   and 7 while obs_clk is stopped.
 
-``CTRL`` is kept, so the bands and obs come back as ``CTRL`` says. A core
-reset loses every sample in flight on both bands, and a daca or dacb reset
-loses the words queued for that band's DAC. During an obs reset with obs_clk
-stopped, ``STATUS`` bit 11 stays 1 until obs_clk runs.
+Bit 15 falls 11 cycles after the commit for a set that quiesces no FIFO
+(obs alone, all four, or core with both DAC domains), within about 23 for
+another set with core, and within about 40 (2 us) for daca or dacb without core in
+full traffic. A pending coefficient access adds up to 6. The sequence needs
+daca_clk for a set with exactly one of core and daca, dacb_clk likewise, and
+core_clk for a set with daca or dacb but not core. It waits while such a
+clock is stopped.
 
-STATUS at a glance
-------------------
-
-=====  ===================================  =================================
-Bits   Poll for                             After
-=====  ===================================  =================================
-4      0                                    bank swap
-5, 6   0                                    band on or off
-7      0 (needs obs_clk running)            ``obs_run`` change
-8-11   0                                    power-up, domain reset
-13:12  2 or 3                               capture start
-14     0                                    ``COEF_CMD``
-15     0                                    ``RESET`` write
-=====  ===================================  =================================
+During a sequence ``COEF_CMD`` is BUSY if core is in the set and
+``CAP_CTRL`` is BUSY if obs is. A ``CTRL`` write is accepted and applied as
+each domain leaves reset. ``CTRL`` itself is kept, so the bands and obs come
+back as it says. A core reset loses every sample in flight on both bands and
+restarts the lanes on bank 0, which then follow ``bank_sel`` (bit 4 until
+they do). A daca or dacb reset loses the words queued for that band's DAC.
+An obs reset moves a BUSY capture to ABORTED and any other state to IDLE. The
+ring domain is reset by ``por_n`` alone, which clears every register, so
+power-on is repeated after it.

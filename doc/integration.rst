@@ -1,70 +1,124 @@
 Heuchera-DPD integration notes
 ==============================
 
-``heuchera_dpd`` is a flat hard block in sky130hd, built with ``LANES = 2``,
-with six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside (four for
-coefficients, two for capture). Signals use met1 to met4,
-and met5 carries power only. The ports, registers and their rules are in the
-Heuchera-DPD interface, and the floorplan and clocking are derived in the
-Heuchera-DPD plan.
+``heuchera_dpd`` is a flat hard block in sky130hd, built with ``LANES = 2``
+on a die of 2436.62 x 2037.28 um, with six
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside (four for coefficients,
+two for capture). Signals use met1 to met4, and met5 carries only the supply
+straps. The ports, registers and their rules are in the Heuchera-DPD
+interface, the floorplan and clocking are derived in the Heuchera-DPD plan,
+and firmware follows the Heuchera-DPD reset and clock-stop sequence.
+
+Measured figures below name the run that made them. clean-150e144 is the
+closing run, a fresh clone of 150e144 finished at 7ccb86d. Every figure that
+passes through an SRAM is an estimate (see SRAM views).
 
 Clocks
 ------
 
-Every clock enters on its own pin and is asynchronous to every other one. The
-chip must not balance them against each other.
+Every clock enters on its own pin and is asynchronous to every other one in
+both modes, so the chip must not balance them against each other. The block
+gates its own clocks near their pins (four gates on core_clk, one stop gate
+each on daca_clk, dacb_clk and obs_clk), so each pin is fed from a
+free-running source.
 
-===========  ======  ============  ====================================  =================
-Clock        Edge    Frequency     Source                                Insertion / skew
-===========  ======  ============  ====================================  =================
-core_clk     north   90 MHz        chip PLL                              3.5 ns / 0.6 ns
-daca_clk     east    22.5 MHz      band A DAC chain, runs continuously   3.0 ns / 0.5 ns
-dacb_clk     east    22.5 MHz      band B DAC chain, runs continuously   3.0 ns / 0.5 ns
-obs_clk      south   45 MHz        observation ADC, only during capture  3.0 ns / 0.5 ns
-ring_clk     north   20 MHz        ring master                           3.0 ns / 0.5 ns
-===========  ======  ============  ====================================  =================
+===========  =====  ========  ================================  ============  ===============
+Clock        Pin    Freq.     Source                            Target at ss  clean-150e144
+                                                                (ns)          at ss (ns)
+===========  =====  ========  ================================  ============  ===============
+core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     4.776 / 1.098
+daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.025 / 0.125
+dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     2.009 / 0.069
+obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     2.366 / 0.336
+ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.802 / 0.528
+===========  =====  ========  ================================  ============  ===============
 
-The block gates its own clocks near their pins (four gates on core_clk, one
-stop gate each on daca_clk, dacb_clk and obs_clk), so the chip feeds each pin
-from a free-running source. The DAC clocks must keep running while a band is
-off, because the stop logic and the reset synchronisers of those domains run
-on them. obs_clk may stop, but only after firmware has closed the obs gate.
+Each pair is the insertion delay to the latest sink and the skew. core_clk
+misses both targets and ring_clk misses skew by 28 ps, and both misses are on
+the pending list. The hand-off SDC of each mode states, for every clock and
+corner, the measured arrival at the earliest sink, at the mean of the port
+registers and at the latest sink. Port budgets count from that mean, so the
+chip must clock the register at its end of each port path against the arrival
+at the block's clock pin plus that mean.
 
-Pins
-----
+The DAC clocks must keep running while a band is off, because the stop
+logic, the reset synchronisers and the reset sequence's quiesce steps of
+those domains run on them. obs_clk may stop, but only after firmware has
+closed the obs gate. core_clk and ring_clk run whenever the block is in use.
 
-======  ================================================================
-Edge    Pins
-======  ================================================================
-west    ``in_a_*``, ``in_b_*``
-east    ``dac_a_*``, ``dac_b_*``, ``daca_clk``, ``dacb_clk``
-south   ``obs_in_*``, ``obs_clk``
-north   ``ring_*``, ``por_n``, ``core_clk``, ``scan_*``, ``test_mode``
-======  ================================================================
+Ports
+-----
 
-The port budgets are the outside delays in the interface document, counted
-from the mean clock arrival at the block's port registers.
+Every output comes straight from a register, and every input goes straight
+into one (the band inputs under their handshake enable). The budgets below are
+the outside delays of the functional mode, counted from the mean clock arrival
+at the block's port registers, with a ``sky130_fd_sc_hd__buf_2`` driver and a
+20 fF load assumed at every port. In scan_shift every port has 10 ns each way.
 
-Resets
-------
+======  ==========================================  =====  =========  ===========================
+Edge    Pins                                        Layer  Clock      Outside delay (func)
+======  ==========================================  =====  =========  ===========================
+west    ``in_a_*``, ``in_b_*``                      met3   core_clk   5.0 ns in, ``in_X_ready``
+                                                                      5.0 ns out
+east    ``dac_a_*``, ``dac_b_*``, ``daca_clk``,     met3   daca_clk,  20 ns out
+        ``dacb_clk``                                       dacb_clk
+south   ``obs_in_*``, ``obs_clk``                   met2   obs_clk    10 ns in
+north   ``ring_*``, ``ring_clk``, ``core_clk``,     met2   ring_clk   25 ns each way, scan ports
+        ``por_n``, ``scan_*``, ``test_mode``                          25% of the chain's period
+======  ==========================================  =====  =========  ===========================
 
-``por_n`` is asynchronous and active low, with a minimum low time of 100 ns.
-It resets all five domains, and each domain leaves reset two edges of its own
-clock after ``por_n`` rises. While in reset the block drives idle bytes on
-``ring_out`` (data 0, frame bit 0). A downstream ring node that is in the
-middle of a packet would take those as the rest of its packet, so ``por_n``
-should reset every node of the ring together. The core, daca, dacb and obs
-domains can also be reset alone from the ring, and the block sequences those
-itself. There is no other reset pin.
+The band and DAC pins lie within the centre band of the west and east edges,
+and the observation pins under the capture macros. Each DAC output is
+launched on its own band clock, so the DAC samples it on that clock. On
+clean-150e144 three core_clk port registers lie up to 0.508 ns from the mean
+arrival against a 0.5 ns bar, which is pending.
 
-Scan
-----
+Power-on reset
+--------------
 
-``test_mode`` is static and 0 in functional use. With it set, ``por_n`` drives
-every domain reset directly. ``scan_en`` shifts every chain and opens every
-clock gate. There are twelve chains, each on one clock, on ``scan_in[11:0]``
-and ``scan_out[11:0]``, and the shift mode runs every clock at 25 MHz. Each
-``scan_out`` bit is 0 until the chains are stitched in the layout.
+``por_n`` is asynchronous and active low, with a minimum low time of 100 ns,
+and it must be free of glitches. Inside the block it reaches the reset
+synchronisers within 10 ns. It resets all five domains, and each domain
+leaves reset two edges of its own clock after ``por_n`` rises.
+
+* While in reset the block drives idle bytes on ``ring_out`` (data 0, frame
+  bit 0). A downstream ring node in the middle of a packet would take those as
+  the rest of its packet, so ``por_n`` should reset every node of the ring
+  together.
+* ``dac_X_valid`` and the DAC data are cleared asynchronously at any phase of
+  the band clock, so each DAC must ignore the band clock edge nearest the fall
+  of ``por_n``.
+
+The core, daca, dacb and obs domains can also be reset alone from the ring,
+and the block sequences those itself. There is no other reset pin.
+
+Scan and test mode
+------------------
+
+There are twelve chains, each on one clock, so no chain needs a lock-up latch
+and the clocks need no phase relation during shift.
+
+========  ==========  ========================
+Chains    Clock       Ports
+========  ==========  ========================
+0 to 7    core_clk    ``scan_in/out[7:0]``
+8         daca_clk    ``scan_in/out[8]``
+9         dacb_clk    ``scan_in/out[9]``
+10        obs_clk     ``scan_in/out[10]``
+11        ring_clk    ``scan_in/out[11]``
+========  ==========  ========================
+
+* ``test_mode`` is static. It is 0 in functional use. At 1 it bypasses every
+  reset synchroniser, so ``por_n`` drives each domain reset directly and must
+  be held high while the chains shift.
+* ``scan_en`` at 1 shifts every chain and opens every clock gate. It is 0 in
+  functional use.
+* Shift runs every clock pin at 25 MHz (40 ns). The scan_shift mode is the
+  only test mode that the block's constraints time.
+* In the RTL ``scan_out`` is tied to 0. The chains exist only in the netlists,
+  stitched by location after global placement, and the stitch stage writes
+  the shift order of each chain to the build's scan chain report
+  (``reports/scan_chains.txt``), which is not among the hand-off views.
 
 Power
 -----
@@ -73,18 +127,23 @@ The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the
 west and east edges, and the macros' ``vccd1`` and ``vssd1`` rings are tied to
 them inside. The chip grid must reach them on met5.
 
-Each coefficient macro draws 4 mW and each capture macro 2 mW. The block's IR
-check counts 4 mW on all six macros, because both uses share one macro
-master. The block holds its static drop to 3% per rail measured from its own
-strap ends with those ends held ideal. The chip grid's drop up to the strap
-ends adds to that figure, so the chip's own budget must allow for it.
+The 3% static drop per rail (54 mV at 1.8 V) holds for the chip as a whole,
+and the drops of the chip grid and the block grid add. We claim 1% (18 mV)
+per rail for the block, from its strap ends to its cells, and leave 2%
+(36 mV) to the chip grid up to those strap ends. The block's sign-off checks
+its own drop against the full 3%, with the strap ends held ideal and 4 mW on
+every macro (the requirement is 4 mW per coefficient macro and 2 mW per
+capture macro, and both uses share one macro master). The drop it measured,
+0.07% (1.28 mV) in the first whole sign-off run (commit d2899ae), is far
+inside the 1% share, and that share is held by the measured figure, not by a
+sign-off bar.
 
 Supply points
 ~~~~~~~~~~~~~
 
 The sign-off IR check feeds the grid at every supply pin at once. The measured
-drop, 0.07% (1.28 mV) in the first whole sign-off run (commit d2899ae), holds
-only when the chip connects every one of these pins, on both edges:
+drop holds only when the chip connects every one of these pins, on both
+edges:
 
 =====  =====  ======  =====  ============================  ==============
 Net    Layer  Width   Pitch  Strap centres, y in the die   Pins per edge
@@ -95,31 +154,84 @@ VDD    met5   3.2 um  60 um  70.88 um to 1990.88 um        33
 
 That is 67 pins on the west edge and the same 67 on the east edge, 134 in all.
 The straps of the two nets alternate 30 um apart and run the full width of the
-die (2436.62 x 2037.28 um at ``LANES = 2``). Each pin is the last 3.2 um of its
-strap, a 3.2 x 3.2 um met5 square at the die edge. The counts and positions are
-those of the power grid built from commit 8a710b1 (``make pdn``), which has
-the grid and outline of the signed-off run.
+die. Each pin is the last 3.2 um of its strap, a 3.2 x 3.2 um met5 square at
+the die edge. The hand-off abstract marks each whole strap as a pin shape, so
+the chip grid may also land along it, but the sign-off figure was measured
+with the feed at the strap ends alone. The counts and positions are those of the power grid built from
+commit 8a710b1 (``make pdn``), which has the grid and outline of the
+signed-off run.
 
 A sparser connection, such as one edge only or every other strap, is not
 covered by the sign-off figure. The chip must then analyse the block's drop
 with its own feed points.
 
+SRAM views
+----------
+
+The SRAM macro has one Liberty view, at the typical corner (tt, 1.8 V, 25 C),
+for timing and power. Every timing figure through a macro pin, at every
+corner, rests on that view derated by 10% early and late in the SDC, and so
+do the SRAM paths inside the block's own Liberty models. Each such figure is
+an estimate. So is every power and IR figure, which takes the view's power
+and 4 mW more on every macro.
+
+The view asks for a 0.04 ns input slew at every address and mask pin, which
+no ``sky130_fd_sc_hd`` driver meets, and the block holds those pins to the
+SDC's ``max_transition`` instead, with the reason in its sign-off
+configuration. The block's DRC treated the macros as black boxes and did not
+check density, so the chip's DRC with the macro layout in place covers them.
+
 Hand-off views
 --------------
 
-``make`` builds each view from a clean checkout.
+``make handoff`` writes the views to ``build/heuchera_dpd/handoff/`` from the
+final database, one corner per session, and reads each back with its own tool
+(LEF and GDS in OpenROAD and KLayout, the others in OpenSTA), listing the
+verdicts in ``readback.txt``. The closing run clean-150e144 predates the
+target, so no hand-off set has come from it.
 
-=========================  ====================================================
-View                       Content
-=========================  ====================================================
-GDS                        final layout, macros included
-LEF                        abstract with pins, met1 to met4 obstruction
-Liberty                    timing model at the slow, typical and fast corners
-Verilog netlist            final netlist with scan
-SPEF                       extracted parasitics per corner
-SDC, one per mode          ``func`` and ``scan_shift``
-=========================  ====================================================
+==========  =================================  ==============================================
+View        Files                              Content
+==========  =================================  ==============================================
+GDS         ``heuchera_dpd.gds``               final layout, with the standard cells and
+                                               SRAM macros streamed in
+LEF         ``heuchera_dpd.lef``               abstract with every signal pin, ``VDD`` and
+                                               ``VSS`` as pin shapes along every met5 strap,
+                                               and every layer below met5 obstructed over
+                                               the whole die
+Liberty     ``heuchera_dpd_ss.lib``,           timing model at ss_100C_1v60, tt_025C_1v80
+            ``_tt.lib``, ``_ff.lib``           and ff_n40C_1v95, each from its own session
+                                               with that corner's parasitics and the func
+                                               constraints less the port driver and load,
+                                               with ``VDD`` and ``VSS`` as supply pins at
+                                               the corner's voltage
+Netlist     ``heuchera_dpd.v``,                final netlist with the stitched chains,
+            ``heuchera_dpd_pwr.v``             without and with supply pins
+SPEF        ``heuchera_dpd_ss.spef``,          parasitics extracted from the final layout
+            ``_tt.spef``, ``_ff.spef``         at each corner
+SDC         ``heuchera_dpd_func.sdc``,         block constraints of each mode, headed by the
+            ``heuchera_dpd_scan_shift.sdc``    measured clock arrivals at every corner, with
+                                               the port budgets tied to the port registers
+                                               found at ss
+==========  =================================  ==============================================
 
-None of these views exists yet, since no layout has been built. Every Liberty
-figure that involves an SRAM path rests on the macro's typical-only Liberty
-and is an estimate at the slow and fast corners.
+The Liberty models hold the port arcs only. The clock crossings, the
+``por_n`` bound and every internal path are signed off inside the block.
+
+What the chip provides
+----------------------
+
+* Five free-running clocks on their own pins at the frequencies above, not
+  balanced against each other. daca_clk and dacb_clk run continuously,
+  core_clk and ring_clk whenever the block is in use, and obs_clk during
+  capture, stopped only once firmware has closed the obs gate.
+* Port paths within the outside delays above, counted from the block's mean
+  clock arrival in the hand-off SDC.
+* ``por_n``, low for at least 100 ns, shared with every other node of the
+  ring, and DACs that ignore the band clock edge nearest its fall.
+* ``VDD`` and ``VSS`` on met5 at all 134 strap ends, with the chip grid's drop
+  to them within its 2% share.
+* ``scan_en`` and ``test_mode`` held at 0 in functional use. In test, the
+  tester drives each chain's clock pin, ``scan_in`` and ``scan_out`` reach it,
+  and ``por_n`` stays high while the chains shift.
+* No signal routing over the block below met5.

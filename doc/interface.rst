@@ -55,8 +55,8 @@ Port                   Dir    Width  Clock       Budget (func)
 
 All clocks are asynchronous to each other. daca_clk and dacb_clk are
 frequency-locked to core_clk at an unknown phase and run continuously. The
-register on each port path lies within 2% of its period (or 300 ps) of the
-mean clock arrival at the slow and fast corners.
+register on each port path lies within 3% of its period or 500 ps, whichever
+is larger, of the mean clock arrival at the slow and fast corners.
 
 Band input
 ----------
@@ -435,7 +435,9 @@ Power-on reset
 included. Its minimum low time is 100 ns. After it both bands are off,
 obs_run is 0, bank 0 is active, the capture is IDLE and the FIFOs are empty.
 A domain whose clock is not running stays in reset until that clock has run
-two edges after ``por_n`` rises.
+two edges after ``por_n`` rises. The ring takes its first byte at the third
+ring_clk rising edge after ``por_n`` rises, so a packet whose header arrives
+earlier is lost and nothing in it commits.
 
 Ring-requested resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -462,6 +464,20 @@ plus up to 6 ring_clk cycles for a pending coefficient access. The
 Heuchera-DPD plan derives these figures. The running bit of a DAC or obs
 domain in ``STATUS`` falls while that domain is in reset and returns after
 it.
+
+Other ``STATUS`` bits can still change for up to 5 ring_clk cycles after
+bit 15 falls, because the logic behind them starts only at the release and
+reaches the ring through a synchroniser. A released domain's reset bit (8 to
+11) clears within 2 of them. A stop gate enable returns three edges of its own
+clock after the release, so a running bit (0 to 2) returns and its pending
+bit (5 to 7) clears within 5. After a core reset with ``CTRL.bank_sel`` at 1,
+the swap pending bit (4) clears within 5 as well.
+
+The quiesce handshakes run on the clocks of the FIFO that they stop, so a
+sequence needs the DAC clock of every band FIFO that it quiesces, and core_clk
+as well unless core is in the set. While one of them is stopped the sequence
+waits, and it continues when the clock runs again. An obs reset needs no
+obs_clk to finish, and bit 11 then stays 1 until obs_clk has run two edges.
 
 ============  =====================================================================
 Set           Seen at the ports
@@ -506,6 +522,96 @@ What the DAC can receive around a reset
 * Under ``por_n`` valid and data are cleared asynchronously at any phase of
   the band clock. The DAC must ignore the band clock edge nearest the fall of
   ``por_n``.
+
+Reset tests
+~~~~~~~~~~~
+
+The testbench run ``test=resets`` holds the reset cases. It loads both banks,
+streams both bands with obs_clk running and repeats seven kinds of reset 16
+times each: ``por_n`` alone for 100 ns, ``RESET`` of core, daca, dacb and obs
+alone, ``RESET`` of all four, and ``por_n`` for 100 ns 0 to 6 ring_clk cycles
+after a ``RESET`` write of a random set has passed through the ring node.
+Each reset falls at one of 16 phases of daca_clk, and both bands must deliver
+again within 240 core_clk cycles.
+Sign-off's gatesim check runs the same test on the synthesised and the final
+netlists, from three random register states and from all ones, with cells of
+no delay. The release against each clock is judged by static timing (recovery
+at ss, removal at ff), not by simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Case
+     - Test
+     - Coverage
+   * - core reset alone in mid-traffic
+     - ``test=resets``, ``RESET`` = 0001
+     - Covered. Both DAC streams are checked against the model restarted at
+       the reset, and the lanes must return from bank 0 to
+       ``CTRL.bank_sel``.
+   * - daca or dacb reset alone in mid-traffic
+     - ``test=resets``, ``RESET`` = 0010 and 0100
+     - Covered, with a looser check on the reset band. The other band stays
+       bit-exact. The reset band may skip forward in its stream during the
+       sequence and once more after it, by any number of words, and must
+       then follow the stream exactly. That the loss is exactly the words in
+       and drained into the FIFO is not checked.
+   * - obs reset alone in mid-traffic
+     - ``test=resets``, ``RESET`` = 1000
+     - In part. A capture can be BUSY at the reset, and the state after it
+       (ABORTED or IDLE) is checked in 8 of the 16 runs. No captured data is
+       read back after an obs reset, and none is run with obs_clk stopped.
+   * - ring reset alone
+     - ``test=resets``, ``por_n`` alone
+     - Covered. The ring is reset by ``por_n`` only. ``ring_out`` must stay
+       idle and ``in_X_ready`` and ``dac_X_valid`` 0 while ``por_n`` is low.
+   * - an access in the first cycle after each reset ends
+     - ``test=resets``
+     - In part. The band inputs offer valid in every core_clk cycle around a
+       core release in about three of four runs, and every transfer must
+       match the model, but the rule that ``in_X_ready`` stays 0 for four
+       core_clk edges after the release is not checked directly. Every DAC
+       word after a daca or dacb release is checked. After ``por_n`` the
+       first packet is sent in the first ring_clk cycle, is lost as allowed,
+       and the repeated write must commit. After a ring-requested sequence
+       the first packet (a ``RESET`` read) lands 0 to about 10 ring_clk
+       cycles after bit 15 falls, at random. No coefficient command follows
+       a core reset, the capture start after an obs reset comes after that
+       read and its data is not checked, and the ``STATUS`` bits that trail
+       bit 15 are not checked against their 5-cycle bound.
+   * - minimum length, alone
+     - ``test=resets``
+     - Covered. ``por_n`` is low for 100 ns, and a ring-requested reset has
+       one length, set by the block, in every run.
+   * - minimum length, together
+     - ``test=resets``, ``RESET`` = 1111, and ``por_n`` during a sequence
+     - In part. All four ring-requested domains together and ``por_n`` over
+       a sequence are run. A set of two or three domains runs only until
+       ``por_n`` cuts it, so a set that quiesces one band and clears the
+       other asynchronously (core with daca, core with dacb) never runs to
+       its end.
+   * - from a random start state
+     - ``test=resets``, and gatesim
+     - In part. Before each reset the traffic pattern, a band on or off
+       change and a capture start are drawn, and the FIFO fill, frame phase
+       and capture progress carry over from the reset before. gatesim adds
+       random register states, but there the first ``por_n`` is 200 ns long.
+       The 100 ns ``por_n`` starts only from a state reached in traffic.
+       Never drawn: a pending coefficient access (the sequence's first
+       step), a pending bank swap, a band change still crossing, ``obs_run``
+       at 0 and obs_clk stopped.
+   * - in each cycle of a transfer between clocks
+     - ``test=resets``
+     - In part. The fall of ``por_n`` and the commit of each ``RESET`` write
+       step through 16 phases of daca_clk, a quarter of a core_clk cycle
+       apart, so the band FIFO crossings meet the reset at every phase of
+       their DAC clock. dacb_clk keeps one offset from daca_clk in a run, and
+       the frame cycle that the reset meets is not chosen. The coefficient
+       request and acknowledgement, the capture start, done and abort
+       toggles and the ``band_on``, ``obs_run`` and ``bank_sel`` requests are
+       never aimed at, and obs_clk and ring_clk drift against the other
+       clocks, so those crossings meet a reset only at random.
 
 Requests that meet
 ------------------

@@ -370,11 +370,11 @@ same macro, so the ring never meets a lane read on one word. Both ports of the
 coefficient macros run on gated branches of core_clk (``clk1`` on the
 basis-and-lanes gate, ``clk0`` on the coefficient-write gate).
 
-A port 0 access takes five edges of the coefficient-write gate: the port
-registers load at the second, the macro reads at the third, and each lane
-registers both macros' ``dout0`` beside the macros at the fourth. The
-selected word reaches ``coef_rdata`` at the fifth, together with the
-acknowledgement. The macro model launches ``dout0`` from the falling edge, so
+A port 0 access takes five core_clk edges, and the coefficient-write gate
+passes the last four. The port registers load at the first gated edge, the
+macro reads at the second, and each lane registers both macros' ``dout0``
+beside the macros at the third. The selected word reaches ``coef_rdata`` at
+the fourth, together with the acknowledgement. The macro model launches ``dout0`` from the falling edge, so
 taking it straight across the die to ``coef_rdata`` left half a cycle, and the
 closing run missed setup there by 0.733 ns.
 
