@@ -28,9 +28,9 @@ scan_INPUTS = flow/scan.tcl $(SETTINGS)
 pdn_INPUTS = flow/pdn.tcl $(SETTINGS)
 global_INPUTS = flow/global_place.tcl flow/pins.tcl $(SETTINGS) $(SDC)
 stitched_INPUTS = flow/scan_stitch.tcl flow/reset_tree.tcl $(SETTINGS) $(SDC)
-placed_INPUTS = flow/place.tcl $(SETTINGS) $(SDC)
-cts_INPUTS = flow/cts.tcl $(CORNERS) $(SDC)
-global_route_INPUTS = flow/global_route.tcl $(CORNERS) $(SDC)
+placed_INPUTS = flow/place.tcl flow/dead_cells.tcl $(SETTINGS) $(SDC)
+cts_INPUTS = flow/cts.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
+global_route_INPUTS = flow/global_route.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
 routed_INPUTS = flow/route.tcl $(SETTINGS)
 eco_INPUTS = flow/eco.tcl $(CORNERS) $(SDC)
 final_INPUTS = flow/final.tcl $(SETTINGS)
@@ -41,7 +41,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power handoff ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -184,6 +184,43 @@ idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
 	@mkdir -p $(LOGS)
 	POWER_NETLIST=$(BUILD_DIR)/final.v POWER_DB=$(BUILD_DIR)/final.odb POWER_DIR=$(BUILD_DIR)/idle_power \
 	  $(TIMED) bash flow/idle_power.sh
+
+# HAND-OFF VIEWS
+# Built from the final views, one corner a session. The func run at each corner extracts the SPEF
+# that the scan_shift and model runs read.
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_CLOCKS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/clocks_$(mode)_$(corner).txt))
+
+handoff: $(HANDOFF)/readback.txt $(HANDOFF_CLOCKS)
+
+$(HANDOFF)/heuchera_dpd.lef $(HANDOFF)/heuchera_dpd.v $(HANDOFF)/heuchera_dpd_pwr.v &: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SETTINGS)
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/handoff.log flow/handoff.tcl
+
+$(HANDOFF)/heuchera_dpd.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/heuchera_dpd_%.spef $(HANDOFF)/clocks_func_%.txt: $(BUILD_DIR)/final.odb $(VIEWS) flow/handoff_timing.tcl $(SETTINGS) $(SDC)
+	@mkdir -p $(LOGS)
+	MODE=func CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/handoff_func_$*.log flow/handoff_timing.tcl
+
+$(HANDOFF)/clocks_scan_shift_%.txt: $(HANDOFF)/heuchera_dpd_%.spef flow/handoff_timing.tcl $(SETTINGS) $(SDC)
+	MODE=scan_shift CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/handoff_scan_shift_$*.log flow/handoff_timing.tcl
+
+$(HANDOFF)/heuchera_dpd_%.lib: $(HANDOFF)/heuchera_dpd_%.spef flow/handoff_model.tcl $(SETTINGS) $(SDC)
+	CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/handoff_model_$*.log flow/handoff_model.tcl
+
+$(HANDOFF)/heuchera_dpd_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/clocks_%_$(corner).txt) flow/handoff_sdc.tcl $(SETTINGS) $(SDC)
+	MODE=$* $(OPENROAD) -log $(LOGS)/handoff_sdc_$*.log flow/handoff_sdc.tcl
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/heuchera_dpd,.lef .gds .v _pwr.v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/heuchera_dpd_$(corner).lib $(HANDOFF)/heuchera_dpd_$(corner).spef) \
+  $(foreach mode,$(MODES),$(HANDOFF)/heuchera_dpd_$(mode).sdc)
+
+$(HANDOFF)/readback.txt: $(HANDOFF_VIEWS) flow/readback.sh flow/readback_lef.tcl flow/readback_sta.tcl
+	HANDOFF_DIR=$(HANDOFF) $(TIMED) bash flow/readback.sh
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 ci:

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/dead_cells.tcl
 load_corners $build/placed.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -415,6 +416,7 @@ report_worst_slack -min
 repair_design -slew_margin 15 -cap_margin 15
 repair_setup 0.7
 repair_hold 0.05
+remove_dead_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

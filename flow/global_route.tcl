@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/dead_cells.tcl
 load_corners $build/cts.odb func
 read_built_sdc func
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,6 +25,7 @@ report_worst_slack -min
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_hold 0.05
+remove_dead_buffers
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_route -verbose -congestion_report_file $reports/global_route_repair_congestion.rpt

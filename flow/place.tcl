@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/dead_cells.tcl
 load_design $build/stitched.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![string match dout* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
     if {$y - [$box yMin] < [$box yMax] - $y} {
@@ -47,6 +48,7 @@ set_dont_touch [get_nets -of_objects [get_pins [lmap name $read_buffers {string 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
+remove_dead_buffers
 
 # DETAILED PLACEMENT
 detailed_placement
