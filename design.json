@@ -49,7 +49,8 @@
       "+test=ring",
       "+test=capture",
       "+test=backpressure",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -526,14 +526,18 @@ What the DAC can receive around a reset
 Reset tests
 ~~~~~~~~~~~
 
-The testbench run ``test=resets`` holds the reset cases. It loads both banks,
+Two testbench runs hold the reset cases. ``test=resets`` loads both banks,
 streams both bands with obs_clk running and repeats seven kinds of reset 16
 times each: ``por_n`` alone for 100 ns, ``RESET`` of core, daca, dacb and obs
 alone, ``RESET`` of all four, and ``por_n`` for 100 ns 0 to 6 ring_clk cycles
 after a ``RESET`` write of a random set has passed through the ring node.
 Each reset falls at one of 16 phases of daca_clk, and both bands must deliver
-again within 240 core_clk cycles.
-Sign-off's gatesim check runs the same test on the synthesised and the final
+again within 240 core_clk cycles. ``test=reset_cases`` aims ring accesses at
+the last cycle of a sequence and the first cycle after it, runs all 15 sets of
+``RESET`` to their end from drawn start states, checks the words a DAC reset
+loses, resets obs with obs_clk stopped, and steps 100 ns ``por_n`` pulses
+through a coefficient read, a capture start and a ``CTRL`` change.
+Sign-off's gatesim check runs both tests on the synthesised and the final
 netlists, from three random register states and from all ones, with cells of
 no delay. The release against each clock is judged by static timing (recovery
 at ss, removal at ff), not by simulation.
@@ -546,72 +550,110 @@ at ss, removal at ff), not by simulation.
      - Test
      - Coverage
    * - core reset alone in mid-traffic
-     - ``test=resets``, ``RESET`` = 0001
+     - ``test=resets``, ``RESET`` = 0001, and ``test=reset_cases``
      - Covered. Both DAC streams are checked against the model restarted at
        the reset, and the lanes must return from bank 0 to
-       ``CTRL.bank_sel``.
+       ``CTRL.bank_sel``. ``test=reset_cases`` runs core alone three more
+       times from a drawn start state.
    * - daca or dacb reset alone in mid-traffic
-     - ``test=resets``, ``RESET`` = 0010 and 0100
-     - Covered, with a looser check on the reset band. The other band stays
-       bit-exact. The reset band may skip forward in its stream during the
-       sequence and once more after it, by any number of words, and must
-       then follow the stream exactly. That the loss is exactly the words in
-       and drained into the FIFO is not checked.
+     - ``test=reset_cases``, ``RESET`` = 0010 and 0100, and ``test=resets``
+     - Covered. In ``test=reset_cases`` the reset band must resume exactly
+       with the first block completed after its ``in_X_ready`` gap, so the
+       stream loses exactly the words in the FIFO and those drained into it,
+       and a partial block must be kept. This is checked for daca and dacb
+       alone three times each and for every other set with a DAC domain and
+       without core, 12 bands a run. The other band stays bit-exact.
+       ``test=resets`` keeps its looser check, which lets the reset band skip
+       forward by any number of words.
    * - obs reset alone in mid-traffic
-     - ``test=resets``, ``RESET`` = 1000
-     - In part. A capture can be BUSY at the reset, and the state after it
-       (ABORTED or IDLE) is checked in 8 of the 16 runs. No captured data is
-       read back after an obs reset, and none is run with obs_clk stopped.
+     - ``test=reset_cases``, ``RESET`` = 1000, and ``test=resets``
+     - Covered. The capture is BUSY, DONE or IDLE at the reset, and the state
+       after it (ABORTED or IDLE) is checked every time. Captures
+       started after an obs reset are read back (the first and last 8 words),
+       and word 0 must be the sample of the third obs_clk edge after the start,
+       within one edge. With obs_clk stopped in mid-capture the capture stays
+       BUSY until the obs reset, which ends in its 11 cycles without obs_clk,
+       leaves bit 11 at 1 and bit 7 showing ``obs_run`` pending, and aborts
+       the capture. A start made while obs_clk is stopped captures from the
+       restart. After a firmware stop (``obs_run`` cleared, then obs_clk
+       stopped) a start still held in the stopped domain is aborted by the
+       reset and stays ABORTED once obs_clk runs. Six obs resets are aimed around the edge that writes
+       word 1023. One asserted before that edge must abort the capture, and
+       one asserted more than 4 ring_clk cycles after it must leave IDLE.
    * - ring reset alone
-     - ``test=resets``, ``por_n`` alone
+     - ``test=resets``, ``por_n`` alone, and ``test=reset_cases``
      - Covered. The ring is reset by ``por_n`` only. ``ring_out`` must stay
        idle and ``in_X_ready`` and ``dac_X_valid`` 0 while ``por_n`` is low.
+       In ``test=reset_cases`` every register must read its reset value after
+       each of 24 ``por_n`` pulses, ``STATUS`` 0x00000 or 0x00800 while
+       obs_clk is stopped, and ``CAP_DATA`` is REFUSED.
    * - an access in the first cycle after each reset ends
-     - ``test=resets``
-     - In part. The band inputs offer valid in every core_clk cycle around a
-       core release in about three of four runs, and every transfer must
-       match the model, but the rule that ``in_X_ready`` stays 0 for four
-       core_clk edges after the release is not checked directly. Every DAC
-       word after a daca or dacb release is checked. After ``por_n`` the
-       first packet is sent in the first ring_clk cycle, is lost as allowed,
-       and the repeated write must commit. After a ring-requested sequence
-       the first packet (a ``RESET`` read) lands 0 to about 10 ring_clk
-       cycles after bit 15 falls, at random. No coefficient command follows
-       a core reset, the capture start after an obs reset comes after that
-       read and its data is not checked, and the ``STATUS`` bits that trail
-       bit 15 are not checked against their 5-cycle bound.
+     - ``test=reset_cases`` and ``test=resets``
+     - In part. For the sets that quiesce no FIFO (1000, 0111 and 1111)
+       ``test=reset_cases`` places packets to the ring cycle. The sequence
+       must take exactly 11 cycles (a ``RESET`` read decided in its last cycle
+       returns the set, a ``STATUS`` read decided in the first cycle after it
+       shows bit 15 at 0). A two-byte ``COEF_CMD`` or ``CAP_CTRL`` write
+       decided in the next-to-last cycle must be BUSY, and a ``COEF_CMD`` write or read or
+       a capture start decided in the first cycle after bit 15 falls must be
+       served, its word read back or its capture checked. ``STATUS`` read 5
+       cycles after bit 15 falls must show the trailing bits settled. For 0111
+       and 1111 ``in_X_ready`` must stay 0 from the assertion through the
+       fourth core_clk edge after the release, which the ring timing gives
+       (checked where that release lies at least 0.3 ns from a core_clk edge,
+       5 to 8 of 8 times a run), and the frame counter must restart at frame
+       cycle 0 there. For the sets that quiesce a FIFO the end moves with the
+       handshakes, so two-byte ``RESET`` writes every second cycle must be
+       BUSY until the end and OK from then on, status only. Not aimed: the
+       four-edge ``in_X_ready`` rule after core alone or core with one DAC
+       domain, and a coefficient command in the first cycle after such a
+       sequence (one follows it later and must read back). After ``por_n``
+       (``test=resets``) the first packet is sent in the first ring_clk cycle,
+       is lost as allowed, and the repeated write must commit.
    * - minimum length, alone
-     - ``test=resets``
+     - ``test=resets`` and ``test=reset_cases``
      - Covered. ``por_n`` is low for 100 ns, and a ring-requested reset has
-       one length, set by the block, in every run.
+       one length, set by the block, in every run. The 11-cycle length of a
+       set that needs no quiesce is checked to the cycle, so an assertion
+       one ring_clk cycle short fails ``test=reset_cases``.
    * - minimum length, together
-     - ``test=resets``, ``RESET`` = 1111, and ``por_n`` during a sequence
-     - In part. All four ring-requested domains together and ``por_n`` over
-       a sequence are run. A set of two or three domains runs only until
-       ``por_n`` cuts it, so a set that quiesces one band and clears the
-       other asynchronously (core with daca, core with dacb) never runs to
-       its end.
+     - ``test=reset_cases``, and ``test=resets`` (``por_n`` during a sequence)
+     - Covered. ``test=reset_cases`` runs each of the 15 ring-requested sets
+       to its end from a drawn start state, core with daca and core with dacb
+       included, and checks both streams, the capture state and that traffic
+       resumes. ``test=resets`` adds ``por_n`` cutting a sequence.
    * - from a random start state
-     - ``test=resets``, and gatesim
-     - In part. Before each reset the traffic pattern, a band on or off
-       change and a capture start are drawn, and the FIFO fill, frame phase
-       and capture progress carry over from the reset before. gatesim adds
-       random register states, but there the first ``por_n`` is 200 ns long.
-       The 100 ns ``por_n`` starts only from a state reached in traffic.
-       Never drawn: a pending coefficient access (the sequence's first
-       step), a pending bank swap, a band change still crossing, ``obs_run``
-       at 0 and obs_clk stopped.
+     - ``test=reset_cases``, ``test=resets``, and gatesim
+     - In part. Before each of 21 sequences ``test=reset_cases`` draws the
+       traffic pattern, a capture start, obs_clk stopped (after clearing
+       ``obs_run``, or with it still set), and one request written just ahead
+       of the ``RESET`` write: a band change, a bank swap, an ``obs_run``
+       change or a coefficient write, read back afterwards. 24 ``por_n``
+       pulses of 100 ns follow drawn contents of ``CTRL``, ``COEF_ADDR``,
+       ``COEF_DATA`` and ``CAP_ADDR``, a running capture or a stopped
+       obs_clk. Never reached: a coefficient access still pending when a
+       sequence with core begins, the sequence's first step. The access
+       returns about 5 ring_clk cycles after its commit and a ``RESET`` write
+       commits 6 cycles after it at the earliest, so that wait never acts.
+       Random flop states come only from gatesim, where the first ``por_n``
+       is 200 ns long.
    * - in each cycle of a transfer between clocks
-     - ``test=resets``
-     - In part. The fall of ``por_n`` and the commit of each ``RESET`` write
-       step through 16 phases of daca_clk, a quarter of a core_clk cycle
-       apart, so the band FIFO crossings meet the reset at every phase of
-       their DAC clock. dacb_clk keeps one offset from daca_clk in a run, and
-       the frame cycle that the reset meets is not chosen. The coefficient
-       request and acknowledgement, the capture start, done and abort
-       toggles and the ``band_on``, ``obs_run`` and ``bank_sel`` requests are
-       never aimed at, and obs_clk and ring_clk drift against the other
-       clocks, so those crossings meet a reset only at random.
+     - ``test=resets`` and ``test=reset_cases``
+     - In part. In ``test=resets`` the fall of ``por_n`` and the commit of
+       each ``RESET`` write step through 16 phases of daca_clk, a quarter of a
+       core_clk cycle apart. ``test=reset_cases`` steps ``por_n`` one core_clk
+       cycle at a time through a coefficient read (request, port steps and
+       acknowledgement, 12 steps), half an obs_clk period at a time through a
+       capture start (6 steps) and a quarter ring_clk period at a time through
+       a ``CTRL`` change of all four fields (6 steps). It commits ``CTRL``
+       writes 6 to 8 cycles into sequences without a quiesce, so ``band_on``,
+       ``obs_run`` and ``bank_sel`` cross while their domain is in reset or at
+       its release, and aims obs resets at the done toggle. Not aimed: the
+       abort toggle, a ring-requested reset against the coefficient request
+       or a capture start in flight (the sequence waits for the access, and
+       ``CAP_CTRL`` is BUSY during an obs sequence), dacb_clk against
+       daca_clk, which keep one offset in a run, and the frame cycle that a
+       reset meets. obs_clk and ring_clk drift against the other clocks.
 
 Requests that meet
 ------------------

@@ -27,7 +27,8 @@ package dpd_tb_pkg;
     CHECK_STRICT,       // every word is the next word of the stream
     CHECK_SKIP_ONCE,    // the next word may lie further on, then strict
     CHECK_SKIP_WINDOW,  // any word may lie further on while a FIFO reset runs
-    CHECK_HOLD          // old stream until a core reset is placed, then the new one
+    CHECK_HOLD,         // old stream until a core reset is placed, then the new one
+    CHECK_WAIT          // words are queued unmatched until the reset's loss is known
   } check_mode_t;
 
   // BAND STIMULUS
@@ -274,6 +275,8 @@ package dpd_tb_pkg;
       int           found;
       bit           empty;
 
+      if (mode[b] == CHECK_WAIT)
+        return;
       while (seen_word[b].size() > 0) begin
         word = seen_word[b][0];
         kept.delete();
@@ -351,6 +354,53 @@ package dpd_tb_pkg;
 
     function int pending_words(int b);
       return seen_word[b].size();
+    endfunction
+
+    // FIFO RESET LOSS
+    // Words seen before split_cycle are still the next words of the stream. After
+    // them the stream continues with the first block completed after the split,
+    // so exactly the words of the blocks completed before it are lost.
+    function void resume_at(int b, longint split_accepted, longint split_cycle, longint now);
+      bit [31:0] later_word [$];
+      longint    later_cycle [$];
+      longint    accepted_now;
+      longint    position;
+      longint    lost;
+
+      while (seen_cycle[b].size() > 0 && seen_cycle[b][$] >= split_cycle) begin
+        later_word.push_front(seen_word[b].pop_back());
+        later_cycle.push_front(seen_cycle[b].pop_back());
+      end
+
+      // matched as of the split, so the check of undelivered samples sees that time
+      position = candidate[0].model.produced[b] - candidate[0].model.stream[b].size() + seen_word[b].size();
+      lost = 4 * (split_accepted / 4) - position;
+      if (lost < 0) begin
+        bench_error($sformatf("band %s: %0d words after word %0d reached the DAC, which the FIFO reset should have removed",
+                              b ? "B" : "A", -lost, 4 * (split_accepted / 4)));
+        lost = 0;
+      end
+      accepted_now = accepted[b];
+      accepted[b] = split_accepted;
+      skipped[b] += lost;
+      mode[b] = CHECK_STRICT;
+      match(b, now + 100000);
+      accepted[b] = accepted_now;
+
+      if (lost > candidate[0].model.stream[b].size()) begin
+        bench_error($sformatf("bench: band %s resumes at word %0d, the model has produced %0d",
+                              b ? "B" : "A", 4 * (split_accepted / 4), candidate[0].model.produced[b]));
+      end else begin
+        foreach (candidate[n])
+          for (longint k = 0; k < lost; k++)
+            void'(candidate[n].model.stream[b].pop_front());
+      end
+
+      foreach (later_word[n]) begin
+        seen_word[b].push_back(later_word[n]);
+        seen_cycle[b].push_back(later_cycle[n]);
+      end
+      match(b, now);
     endfunction
   endclass
 

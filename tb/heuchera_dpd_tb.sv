@@ -685,6 +685,136 @@ module heuchera_dpd_tb;
     ring_fall_time = $realtime;
   end
 
+  // counts for the run summary
+  int     aimed_runs = 0;
+  int     release_checks = 0;
+  int     frame_checks = 0;
+  int     drawn_resets = 0;
+  int     resumed_bands = 0;
+  int     por_runs = 0;
+
+  // IN_READY GAPS AROUND A FIFO RESET
+  // A quiesced band keeps in_ready low from the drain through the assertion and the
+  // settling time, at least 31 core cycles, while a band that is on never waits 24
+  // cycles otherwise. Blocks completed before the last such gap are lost with the
+  // FIFO. The stream is resumed once the first word after the gap arrives, so every
+  // word is judged against the samples accepted by its own time.
+  bit     gap_watch [2] = '{default: 1'b0};
+  int     gap_run [2] = '{default: 0};
+  longint gap_accepted [2] = '{default: -1};
+  longint gap_end [2] = '{default: -1};
+
+  always @(negedge core_clk)
+    for (int b = 0; b < 2; b++) begin
+      if (!gap_watch[b] || in_ready[b]) begin
+        gap_run[b] = 0;
+      end else begin
+        gap_run[b]++;
+        if (gap_run[b] >= 24) begin
+          gap_accepted[b] = reference.accepted[b];
+          gap_end[b] = core_cycle + 1;
+        end
+      end
+      if (gap_watch[b] && gap_end[b] >= 0 && gap_run[b] == 0)
+        if (reference.seen_cycle[b].size() > 0 && reference.seen_cycle[b][$] >= gap_end[b]) begin
+          gap_watch[b] = 1'b0;
+          reference.resume_at(b, gap_accepted[b], gap_end[b], core_cycle);
+          resumed_bands++;
+        end
+    end
+
+  // A core reset is placed once the first word of the new stream waits, so that
+  // no word is judged against samples accepted after it. For a set without a
+  // quiesce the release is checked first, from the same log.
+  bit     place_on_word = 1'b0;
+  longint release_edge_ps = -1;
+  longint release_cycle = -1;
+
+  // The core reset of a set without a quiesce asserts at C + 3 and its request
+  // falls at C + 7, so the core leaves reset at the second core_clk edge after
+  // that. Returns the cycle after the release. Unless C + 7 lies too near a
+  // core_clk edge to tell, in_ready must stay 0 from the assertion through the
+  // fourth edge after the release.
+  function automatic longint check_core_release(longint edge_ps, output bit timed);
+    longint assert_ps;
+    longint release_ps;
+    longint offset;
+    longint first;
+    longint free_cycle;
+    int     checked;
+
+    assert_ps = edge_ps + 3 * ring_ps;
+    release_ps = edge_ps + 7 * ring_ps;
+    free_cycle = core_cycle_at(release_ps) + 2;
+    offset = (release_ps - core_t0_ps) % core_ps;
+    timed = offset >= 300 && offset <= core_ps - 300;
+    if (!timed)
+      return free_cycle;
+    first = core_cycle_at(assert_ps) + 1;
+    checked = 0;
+    for (int n = 0; n < log_cycle.size(); n++)
+      if (log_cycle[n] >= first && log_cycle[n] <= free_cycle + 3) begin
+        checked++;
+        for (int b = 0; b < 2; b++)
+          if (log_ready[b][n])
+            bench_error($sformatf("band %s: in_ready high %0d core cycles after the core reset's release, before the fourth edge",
+                                  b ? "B" : "A", log_cycle[n] - free_cycle));
+      end
+    if (checked < 20)
+      bench_error($sformatf("bench: only %0d logged cycles around a core reset", checked));
+    return free_cycle;
+  endfunction
+
+  // When the ring timing gives the release, the new stream starts there. A band
+  // switched off inside the sequence can accept a few samples after the release,
+  // which the last long in_ready gap would leave out.
+  function automatic void place_pending_core();
+    bit     timed;
+    int     split;
+    longint free_cycle;
+
+    place_on_word = 1'b0;
+    if (release_edge_ps < 0) begin
+      place_core_reset(ctrl_value[3]);
+      return;
+    end
+    free_cycle = check_core_release(release_edge_ps, timed);
+    release_edge_ps = -1;
+    release_cycle = timed ? free_cycle : -1;
+    if (timed)
+      release_checks++;
+
+    split = log_cycle.size();
+    for (int n = log_cycle.size() - 1; n >= 0; n--)
+      if (log_cycle[n] >= free_cycle)
+        split = n;
+    for (int b = 0; b < 2; b++)
+      reference.match(b, core_cycle);
+    reference.reset_core(1'b0);
+    if (ctrl_value[3])
+      reference.begin_swap(1'b1, split < log_cycle.size() ? log_cycle[split] - 4 : core_cycle);
+    for (int b = 0; b < 2; b++)
+      reference.mode[b] = CHECK_STRICT;
+    reset_trackers();
+    core_reset_pending = 1'b0;
+    replay_log(split);
+    process_frames(core_cycle);
+  endfunction
+
+  always @(negedge core_clk)
+    if (place_on_word && core_reset_pending)
+      if (reference.pending_words(0) > 0 || reference.pending_words(1) > 0)
+        place_pending_core();
+
+  // Served headers with their bodies, which pass the node unchanged
+  function automatic void ring_filler(int count);
+    ring_packet filler;
+    while (count > 0) begin
+      filler = ring_post(1'b0, 1'b0, 0, 8'h00, $urandom, count > 6 ? 6 : count);
+      count -= 6;
+    end
+  endfunction
+
   // SEQUENCES
   // Kept in a class so that Verilator calls them instead of copying them into every caller.
   class sequences;
@@ -2016,6 +2146,770 @@ module heuchera_dpd_tb;
       drain();
       check_model_coverage();
     endtask
+
+    // TEST: RESET CASES
+    // Ring edge at which a packet whose last byte was driven at drive_time commits
+    function longint commit_edge_ps(real drive_time);
+      return longint'(drive_time * 1000.0) + (ring_ps - ring_ps / 2) + ring_ps;
+    endfunction
+
+    // Bytes posted now leave from the next falling ring_clk edge, one per cycle
+    task post_when_empty();
+      while (tx_data.size() > 0)
+        @(negedge ring_clk);
+      @(negedge ring_clk);
+      #1;
+    endtask
+
+    // First obs_clk rising edge after time t, from the recorded edges
+    function longint obs_edge_since(real t);
+      longint count;
+      count = obs_edge_time.exists(obs_count) ? obs_count : obs_count - 1;
+      while (obs_edge_time.exists(count - 1) && obs_edge_time[count - 1] > t)
+        count--;
+      return count;
+    endfunction
+
+    // STATUS bits 15:0 once a sequence has settled
+    function bit [31:0] settled_status(bit obs_held);
+      bit [31:0] value;
+      value = '0;
+      value[1:0] = ctrl_value[1:0];
+      value[2] = ctrl_value[2] && !obs_held;
+      value[3] = ctrl_value[3];
+      value[7] = ctrl_value[2] && obs_held;
+      value[11] = obs_held;
+      value[13:12] = 2'(cap_expect);
+      return value;
+    endfunction
+
+    function bit [31:0] ctrl_status_bits(bit [3:0] changed);
+      bit [31:0] bits;
+      bits = '0;
+      for (int k = 0; k < 3; k++)
+        if (changed[k]) begin
+          bits[k] = 1'b1;
+          bits[k + 5] = 1'b1;
+        end
+      if (changed[3])
+        bits[4:3] = 2'b11;
+      return bits;
+    endfunction
+
+    // The frame counter restarts at frame cycle 0 in the cycle after the release
+    function void check_frame_restart(longint release_cycle);
+      if (release_cycle < 0 || !phase_known)
+        return;
+      frame_checks++;
+      if (frame_cycle(release_cycle) != 0)
+        bench_error($sformatf("the frame counter restarted %0d cycles off the core reset's release",
+                              frame_cycle(release_cycle)));
+    endfunction
+
+    // Bands on, obs running, and both streams delivering again
+    task resume_traffic(string what);
+      longint words_before [2];
+      bit [31:0] status;
+
+      if (!obs_enable)
+        obs_enable = 1'b1;
+      if (ctrl_value[2:0] != 3'b111)
+        write_ctrl({ctrl_value[3], 3'b111});
+      for (int b = 0; b < 2; b++) begin
+        valid_mode[b] = VALID_ALWAYS;
+        words_before[b] = reference.total_matched[b];
+      end
+      wait_core(240);
+      for (int b = 0; b < 2; b++)
+        if (reference.total_matched[b] < words_before[b] + 8)
+          bench_error($sformatf("band %s: no DAC word after %s", b ? "B" : "A", what));
+      await_status(32'h0000_0FF7, 32'h0000_0007, 4000.0, {"clocks back after ", what}, status);
+    endtask
+
+    task capture_origin_check(real commit_time, string what);
+      int     state;
+      real    done_time;
+      longint origin;
+      longint first_edge;
+
+      await_capture(60000.0, state, done_time);
+      cap_expect = state;
+      if (state != CAP_DONE) begin
+        bench_error($sformatf("capture %s ended in state %0d", what, state));
+        return;
+      end
+      // word 0 is the sample of the third obs_clk edge after the start
+      first_edge = obs_edge_since(real'(commit_edge_ps(commit_time)) / 1000.0);
+      check_capture(0, 8, first_edge + 1, first_edge + 3, done_time, origin);
+      check_capture(1016, 8, first_edge + 1, first_edge + 3, done_time, origin);
+    endtask
+
+    // A sequence for a set that quiesces no FIFO, with packets placed by the ring
+    // edge D at which their header is decided. The RESET write commits at edge C,
+    // and a header decided at D sits D - C + 4 bytes behind the RESET header.
+    // variant 0: a command decided at C + 12, the first cycle after bit 15 falls,
+    //            behind a two-byte probe decided at C + 10
+    // variant 1: RESET read at C + 11, the last cycle of the sequence
+    // variant 2: STATUS read at C + 12
+    // Variants 1 and 2 read STATUS at C + 17 for the bits that trail bit 15, and can
+    // carry a CTRL write committed at C + 6 to C + 8, inside the sequence.
+    task aimed_reset(bit [3:0] domains, int variant, int access, bit late_change, bit capture_open,
+                     output longint edge_ps);
+      ring_packet request;
+      ring_packet change;
+      ring_packet probe;
+      ring_packet first;
+      ring_packet trailer;
+      bit [31:0]  value;
+      bit [31:0]  status;
+      bit [31:0]  expected;
+      bit [31:0]  mask;
+      bit [31:0]  word;
+      bit [7:0]   command_address;
+      bit [3:0]   late_ctrl;
+      bit [3:0]   changed;
+      int         result;
+      int         lane;
+      int         address;
+      bit         was_busy;
+      bit         held;
+
+      // coefficient command prepared in COEF_ADDR and COEF_DATA
+      if (variant == 0 && access < 2) begin
+        lane = $urandom_range(lanes - 1, 0);
+        address = coef_address($urandom_range(1, 0), $urandom_range(3, 0), $urandom_range(1, 0), 0);
+        word = random_coefficient(lane, address / 32 % 2);
+        reg_write(REG_COEF_ADDR, {21'd0, 2'(lane), 9'(address)});
+        if (access == 0)
+          reg_write(REG_COEF_DATA, word);
+      end
+      was_busy = (cap_expect == CAP_BUSY);
+      held = domains[3] && !obs_enable;
+      late_ctrl = ctrl_value ^ 4'($urandom_range(15, 1));
+      changed = late_change ? ctrl_value ^ late_ctrl : 4'h0;
+      command_address = access < 2 ? REG_COEF_CMD : REG_CAP_CTRL;
+
+      release_cycle = -1;
+      place_on_word = domains[0];
+      post_when_empty();
+      request = ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 6);
+      request.action = domains[0] ? ACTION_RESET : ACTION_NONE;
+      if (late_change) begin
+        ring_filler($urandom_range(2, 0));
+        change = ring_post(1'b1, 1'b1, 0, REG_CTRL, {28'd0, late_ctrl}, 6);
+        change.action = ACTION_CTRL;
+      end
+      case (variant)
+        0: begin
+          ring_filler(14 - tx_data.size());
+          probe = ring_post(1'b1, 1'b1, 0, command_address, 32'h1, 2);
+          first = ring_post(1'b1, 1'b1, 0, command_address, access == 1 ? 32'h2 : 32'h1, 6);
+          first.action = access == 2 ? ACTION_CAPTURE : ACTION_NONE;
+          trailer = ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6);
+        end
+        1: begin
+          ring_filler(15 - tx_data.size());
+          first = ring_post(1'b1, 1'b0, 0, REG_RESET, 32'h0, 6);
+          trailer = ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6);
+        end
+        default: begin
+          ring_filler(16 - tx_data.size());
+          first = ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 5);
+          trailer = ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6);
+        end
+      endcase
+
+      ring_wait(request);
+      result = ring_result(request, value);
+      edge_ps = commit_edge_ps(request.commit_time);
+      if (domains[0])
+        release_edge_ps = edge_ps;
+      ring_wait(trailer);
+      if (result != ST_OK) begin
+        bench_error($sformatf("RESET write of %04b answered %s", domains, status_name(result)));
+        place_on_word = 1'b0;
+        release_edge_ps = -1;
+        if (core_reset_pending) begin
+          core_reset_pending = 1'b0;
+          replay_log(0);
+          for (int b = 0; b < 2; b++)
+            reference.mode[b] = CHECK_STRICT;
+        end
+        return;
+      end
+      if (late_change) begin
+        result = ring_result(change, value);
+        if (result != ST_OK)
+          bench_error($sformatf("CTRL write inside a reset sequence answered %s", status_name(result)));
+      end
+      if (domains[3])
+        cap_expect = was_busy ? CAP_ABORTED : CAP_IDLE;
+
+      // the cycle on either side of the fall of bit 15
+      case (variant)
+        0: begin
+          result = ring_result(probe, value);
+          if (result != ST_BUSY)
+            bench_error($sformatf("%s decided at C + 10 of a %04b sequence answered %s",
+                                  access < 2 ? "COEF_CMD" : "CAP_CTRL", domains, status_name(result)));
+          result = ring_result(first, value);
+          if (result != ST_OK) begin
+            bench_error($sformatf("%s decided in the first cycle after a %04b sequence answered %s",
+                                  access < 2 ? "COEF_CMD" : "CAP_CTRL", domains, status_name(result)));
+          end else if (access == 0) begin
+            reference.coef.write(lane, !ctrl_value[3], address, word);
+          end else if (access == 2) begin
+            cap_expect = CAP_BUSY;
+          end
+        end
+        1: begin
+          result = ring_result(first, value);
+          if (result != ST_OK || value[3:0] != domains)
+            bench_error($sformatf("RESET read in the last cycle of a %04b sequence answered %s, %08x",
+                                  domains, status_name(result), value));
+        end
+        default: begin
+          result = ring_result(first, value);
+          if (result != ST_OK || value[15])
+            bench_error($sformatf("STATUS read in the first cycle after a %04b sequence answered %s, %08x",
+                                  domains, status_name(result), value));
+        end
+      endcase
+
+      // bits that trail bit 15 by at most 5 cycles, read at C + 17 (C + 18 behind a command)
+      result = ring_result(trailer, status);
+      expected = settled_status(held);
+      mask = 32'h0000_FFFF & ~ctrl_status_bits(changed);
+      if (variant == 0 && access < 2)
+        expected[14] = 1'b1;
+      if (capture_open)
+        mask[13:12] = 2'b00;
+      if (result != ST_OK || (status & mask) != (expected & mask))
+        bench_error($sformatf("STATUS %08x %0d cycles after a %04b sequence, expected %08x under mask %08x",
+                              status, variant == 0 ? 18 : 17, domains, expected, mask));
+      if (capture_open) begin
+        cap_expect = cap_state(status);
+        if (cap_expect != CAP_ABORTED && cap_expect != CAP_IDLE)
+          bench_error($sformatf("capture state %0d after an obs reset at the end of a capture", cap_expect));
+      end
+
+      // the core restart, unless the first new word has placed it already
+      if (core_reset_pending)
+        place_pending_core();
+      if (reference.swap_pending || changed[3]) begin
+        await_status(32'h18, {27'd0, 1'b0, ctrl_value[3], 3'd0}, 4000.0, "bank after a reset", status);
+        reference.ack_swap(core_cycle);
+      end
+      if (changed[2:0] != 3'b000)
+        await_status(ctrl_status_bits({1'b0, changed[2:0]}), settled_status(held) & ctrl_status_bits({1'b0, changed[2:0]}),
+                     1000.0, "CTRL written inside a reset sequence", status);
+
+      // the command's own result
+      if (variant == 0 && access == 0) begin
+        read_coefficient(lane, address, value);
+        if (value != word)
+          bench_error($sformatf("coefficient lane %0d word %03x reads %08x, the first command after the reset wrote %08x",
+                                lane, address, value, word));
+      end
+      if (variant == 0 && access == 1) begin
+        await_status(32'h0000_4000, 32'h0, 4000.0, "coefficient read after a reset", status);
+        reg_read(REG_COEF_DATA, value);
+        if (value != reference.coef.word[lane][!ctrl_value[3]][address])
+          bench_error($sformatf("the first coefficient read after a reset returned %08x, lane %0d word %03x holds %08x",
+                                value, lane, address, reference.coef.word[lane][!ctrl_value[3]][address]));
+      end
+      if (variant == 0 && access == 2)
+        capture_origin_check(first.commit_time, "started in the first cycle after an obs reset");
+      if (domains[3] && cap_expect != CAP_DONE && cap_expect != CAP_BUSY) begin
+        reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+        if (result != ST_REFUSED)
+          bench_error($sformatf("CAP_DATA read after an obs reset answered %s", status_name(result)));
+      end
+
+      if (!held) begin
+        resume_traffic($sformatf("a %04b reset", domains));
+        check_frame_restart(release_cycle);
+      end
+      aimed_runs++;
+    endtask
+
+    // Any set from a drawn start state. Behind the RESET write a train of two-byte
+    // RESET writes probes every second cycle: BUSY while the sequence runs, then OK,
+    // and being cut short each commits nothing. A band whose FIFO is quiesced must
+    // resume exactly at the first block completed after its in_ready gap.
+    task random_reset(bit [3:0] domains);
+      ring_packet ahead;
+      ring_packet request;
+      ring_packet probe [$];
+      ring_packet closing;
+      bit [31:0]  value;
+      bit [31:0]  status;
+      bit [31:0]  word;
+      bit [3:0]   target;
+      int         result;
+      int         pick;
+      int         obs_stop;
+      int         lane;
+      int         address;
+      int         state;
+      real        done_time;
+      bit         was_busy;
+      bit         either;
+      bit         seen_ok;
+      bit         quiesced [2];
+
+      // traffic, capture and obs clock
+      for (int b = 0; b < 2; b++) begin
+        valid_mode[b] = $urandom_range(2, 0) == 0 ? VALID_RANDOM : VALID_ALWAYS;
+        valid_percent[b] = $urandom_range(95, 40);
+      end
+      if (cap_expect == CAP_BUSY && obs_count - cap_commit_obs > 700) begin
+        await_capture(60000.0, state, done_time);
+        cap_expect = state;
+      end
+      if (cap_expect != CAP_BUSY && $urandom_range(2, 0) == 0)
+        start_capture(result);
+      obs_stop = domains[3] ? $urandom_range(2, 0) : 0;
+      if (obs_stop == 1) begin
+        write_ctrl(ctrl_value & 4'b1011);
+        await_status(32'h0000_0084, 32'h0, 4000.0, "obs stop before a reset", status);
+        cap_expect = cap_state(status);
+      end
+      if (obs_stop != 0)
+        obs_enable = 1'b0;
+
+      // the last request before the reset, still crossing at the commit
+      pick = $urandom_range(4, 0);
+      lane = $urandom_range(1, 0);
+      target = ctrl_value;
+      case (pick)
+        1: target[lane] = !target[lane];
+        2: target[3] ^= 1'b1;
+        3: target[2] ^= 1'b1;
+        default: ;
+      endcase
+      lane = $urandom_range(lanes - 1, 0);
+      address = coef_address($urandom_range(1, 0), $urandom_range(3, 0), $urandom_range(1, 0), 0);
+      word = random_coefficient(lane, address / 32 % 2);
+      if (pick == 4) begin
+        reg_write(REG_COEF_ADDR, {21'd0, 2'(lane), 9'(address)});
+        reg_write(REG_COEF_DATA, word);
+      end
+      either = pick == 3 && cap_expect == CAP_BUSY && !target[2];
+      was_busy = (cap_expect == CAP_BUSY);
+
+      for (int b = 0; b < 2; b++) begin
+        quiesced[b] = !domains[0] && domains[b + 1];
+        if (quiesced[b]) begin
+          reference.mode[b] = CHECK_WAIT;
+          gap_accepted[b] = -1;
+          gap_end[b] = -1;
+          gap_watch[b] = 1'b1;
+        end
+      end
+      place_on_word = domains[0];
+      post_when_empty();
+      if (pick == 4) begin
+        ahead = ring_post(1'b1, 1'b1, 0, REG_COEF_CMD, 32'h1, 6);
+      end else if (pick != 0) begin
+        ahead = ring_post(1'b1, 1'b1, 0, REG_CTRL, {28'd0, target}, 6);
+        ahead.action = ACTION_CTRL;
+      end
+      if (pick != 0)
+        ring_filler($urandom_range(3, 0));
+      request = ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 6);
+      request.action = domains[0] ? ACTION_RESET : ACTION_NONE;
+      for (int n = 0; n < 30; n++)
+        probe.push_back(ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 2));
+      closing = ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6);
+
+      if (pick != 0) begin
+        ring_wait(ahead);
+        result = ring_result(ahead, value);
+        if (result != ST_OK)
+          bench_error($sformatf("%s ahead of a reset answered %s", pick == 4 ? "COEF_CMD" : "CTRL", status_name(result)));
+        else if (pick == 4)
+          reference.coef.write(lane, !ctrl_value[3], address, word);
+      end
+      ring_wait(request);
+      result = ring_result(request, value);
+      ring_wait(closing);
+      if (result != ST_OK) begin
+        bench_error($sformatf("RESET write of %04b answered %s", domains, status_name(result)));
+        place_on_word = 1'b0;
+        if (core_reset_pending) begin
+          core_reset_pending = 1'b0;
+          replay_log(0);
+        end
+        for (int b = 0; b < 2; b++) begin
+          gap_watch[b] = 1'b0;
+          reference.mode[b] = CHECK_SKIP_ONCE;
+        end
+        return;
+      end
+      seen_ok = 1'b0;
+      foreach (probe[n]) begin
+        result = ring_result(probe[n], value);
+        if (result == ST_OK && n > 0)
+          seen_ok = 1'b1;
+        else if (result != ST_BUSY || seen_ok)
+          bench_error($sformatf("RESET probe %0d of a %04b sequence answered %s%s", n, domains, status_name(result),
+                                seen_ok ? " after an OK probe" : ""));
+      end
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        reg_access(1'b0, REG_RESET, 32'h0, ACTION_NONE, result, value);
+        if (result == ST_OK && value[3:0] == 4'h0)
+          break;
+        if (attempt == 39)
+          bench_error($sformatf("a %04b sequence with every clock running never ended", domains));
+      end
+
+      // streams, a quiesced band resumed by the gap monitor
+      if (core_reset_pending)
+        place_pending_core();
+      if (reference.swap_pending || domains[0] && ctrl_value[3]) begin
+        await_status(32'h18, {27'd0, 1'b0, ctrl_value[3], 3'd0}, 4000.0, "bank after a reset", status);
+        reference.ack_swap(core_cycle);
+      end
+
+      // capture and obs domain
+      if (domains[3]) begin
+        read_status(status);
+        if (!either && cap_state(status) != (was_busy ? CAP_ABORTED : CAP_IDLE))
+          bench_error($sformatf("capture state %0d after a %04b reset, expected %0d", cap_state(status), domains,
+                                was_busy ? CAP_ABORTED : CAP_IDLE));
+        if (cap_state(status) != CAP_ABORTED && cap_state(status) != CAP_IDLE)
+          bench_error($sformatf("capture state %0d after a %04b reset", cap_state(status), domains));
+        if (status[11] != (obs_stop != 0))
+          bench_error($sformatf("STATUS %08x after a %04b reset with obs_clk %s", status, domains,
+                                obs_stop != 0 ? "stopped" : "running"));
+        cap_expect = cap_state(status);
+        reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+        if (result != ST_REFUSED)
+          bench_error($sformatf("CAP_DATA read after a %04b reset answered %s", domains, status_name(result)));
+      end
+
+      if (!domains[3] && either) begin
+        await_status(32'h0000_3000, 32'h0000_3000, 4000.0, "capture stopped by obs_run", status);
+        cap_expect = CAP_ABORTED;
+      end
+
+      if (pick == 4) begin
+        read_coefficient(lane, address, value);
+        if (value != word)
+          bench_error($sformatf("coefficient lane %0d word %03x reads %08x after a reset, written %08x just before it",
+                                lane, address, value, word));
+      end
+      resume_traffic($sformatf("a %04b reset drawn with request %0d", domains, pick));
+      drawn_resets++;
+      for (int b = 0; b < 2; b++)
+        if (quiesced[b] && gap_watch[b]) begin
+          gap_watch[b] = 1'b0;
+          bench_error($sformatf("band %s: %s after a %04b reset", b ? "B" : "A",
+                                gap_end[b] < 0 ? "no in_ready gap of 24 cycles" : "no DAC word", domains));
+          reference.mode[b] = CHECK_SKIP_ONCE;
+          reference.match(b, core_cycle);
+        end
+    endtask
+
+    // A capture that obs_clk leaves unfinished, and one behind a proper stop of
+    // obs_clk, each ended by an obs reset that runs without obs_clk
+    task obs_cases();
+      bit [31:0] value;
+      bit [31:0] status;
+      int        result;
+      int        state;
+      real       done_time;
+      real       commit_time;
+      longint    origin;
+      longint    resume;
+      longint    edge_ps;
+
+      if (cap_expect == CAP_BUSY) begin
+        await_capture(60000.0, state, done_time);
+        cap_expect = state;
+      end
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start answered %s", status_name(result)));
+      wait_core(300);
+      obs_enable = 1'b0;
+      wait_ring(6);
+      read_status(status);
+      if (cap_state(status) != CAP_BUSY)
+        bench_error($sformatf("capture state %0d with obs_clk stopped in mid-capture", cap_state(status)));
+      aimed_reset(4'b1000, 2, 0, 1'b0, 1'b0, edge_ps);
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start after an obs reset with obs_clk stopped answered %s", status_name(result)));
+      reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+      if (result != ST_BUSY)
+        bench_error($sformatf("CAP_DATA read of a capture waiting for obs_clk answered %s", status_name(result)));
+      wait_ring(20);
+      read_status(status);
+      if (!status[11] || status[2] || !status[7] || cap_state(status) != CAP_BUSY)
+        bench_error($sformatf("STATUS %08x with obs_clk still stopped after an obs reset", status));
+      resume = obs_count;
+      obs_enable = 1'b1;
+      await_capture(60000.0, state, done_time);
+      cap_expect = state;
+      if (state != CAP_DONE)
+        bench_error($sformatf("capture after an obs reset with obs_clk stopped ended in state %0d", state));
+      check_capture(0, 8, resume + 1, resume + 12, done_time, origin);
+      check_capture(1016, 8, resume + 1, resume + 12, done_time, origin);
+      read_status(status);
+      if (status[11] || !status[2] || status[7])
+        bench_error($sformatf("STATUS %08x once obs_clk runs again after an obs reset", status));
+
+      // obs_run cleared and obs_clk stopped as firmware does, a start still held in
+      // the stopped domain, then the reset
+      write_ctrl(ctrl_value & 4'b1011);
+      await_status(32'h0000_0084, 32'h0, 4000.0, "obs stop", status);
+      obs_enable = 1'b0;
+      start_capture(result);
+      if (result != ST_OK)
+        bench_error($sformatf("capture start with obs_clk stopped answered %s", status_name(result)));
+      aimed_reset(4'b1000, 1, 0, 1'b0, 1'b0, edge_ps);
+      write_ctrl(ctrl_value | 4'b0100);
+      wait_ring(8);
+      read_status(status);
+      if (!status[11] || status[2] || !status[7] || cap_state(status) != CAP_ABORTED)
+        bench_error($sformatf("STATUS %08x with obs_run set and obs_clk stopped after an obs reset", status));
+      obs_enable = 1'b1;
+      await_status(32'h0000_0884, 32'h0000_0004, 4000.0, "obs restart after a reset", status);
+      wait_ring(20);
+      read_status(status);
+      if (cap_state(status) != CAP_ABORTED)
+        bench_error($sformatf("capture state %0d once obs_clk runs after an obs reset removed its start", cap_state(status)));
+      start_capture(result);
+      commit_time = last_commit_time;
+      if (result != ST_OK)
+        bench_error($sformatf("capture start after obs_clk restarted answered %s", status_name(result)));
+      capture_origin_check(commit_time, "after an obs reset with obs_clk stopped");
+    endtask
+
+    // Obs resets asserted around the edge that writes word 1023, so the done toggle
+    // is in flight. A reset asserted before that edge must abort the capture, and
+    // one asserted four ring cycles after it finds the capture DONE and leaves IDLE.
+    task done_sweep();
+      int     offsets [6];
+      int     result;
+      int     aborted;
+      int     idle;
+      longint first_edge;
+      longint done_edge;
+      longint edge_ps;
+      real    done_time;
+      real    ring_ns;
+      real    assert_time;
+
+      offsets = '{-1, 0, 1, 2, 3, 5};
+      ring_ns = real'(ring_ps) / 1000.0;
+      aborted = 0;
+      idle = 0;
+      foreach (offsets[n]) begin
+        post_when_empty();
+        start_capture(result);
+        if (result != ST_OK)
+          bench_error($sformatf("capture start answered %s", status_name(result)));
+        first_edge = obs_edge_since(real'(commit_edge_ps(last_commit_time)) / 1000.0);
+        done_edge = first_edge + 2 + 1024;
+        done_time = obs_edge_time[first_edge] + real'(done_edge - first_edge) * real'(obs_ps) / 1000.0;
+
+        // a packet posted after the next falling edge asserts the obs reset 11.5 ring periods on
+        while (tx_data.size() > 0 || $realtime + 11.5 * ring_ns < done_time + offsets[n] * ring_ns)
+          @(negedge ring_clk);
+        #1;
+        aimed_reset(4'b1000, 1 + n % 2, 0, 1'b0, 1'b1, edge_ps);
+        assert_time = real'(edge_ps + 3 * ring_ps) / 1000.0;
+        if (cap_expect == CAP_ABORTED)
+          aborted++;
+        else
+          idle++;
+        if (assert_time < done_time - 0.5 && cap_expect != CAP_ABORTED)
+          bench_error($sformatf("obs reset %0.1f ns before word 1023 left capture state %0d", done_time - assert_time, cap_expect));
+        if (assert_time > done_time + 4.0 * ring_ns && cap_expect != CAP_IDLE)
+          bench_error($sformatf("obs reset %0.1f ns after word 1023 left capture state %0d", assert_time - done_time, cap_expect));
+      end
+      $display("obs resets at the end of a capture: %0d aborted, %0d idle", aborted, idle);
+      if (aborted == 0 || idle == 0)
+        bench_error("bench: the obs resets did not straddle the end of a capture");
+    endtask
+
+    // por_n for 100 ns from a drawn register state, aimed at a step of one crossing:
+    // kind 0 a coefficient read (request, port steps, acknowledge) in core_clk steps,
+    // kind 1 a capture start in half obs_clk periods, kind 2 a CTRL change of every
+    // field in quarter ring periods.
+    function bit near_edge(longint time_ps, longint edge_ps, longint period);
+      longint offset;
+      offset = ((time_ps - edge_ps) % period + period) % period;
+      return offset < 3 || offset > period - 3;
+    endfunction
+
+    // Moves an aimed por_n fall off the falling edges at which the bench checks the
+    // ports, since a monitor in the same time step as the clear may see either value.
+    function longint por_clear_of_monitors(longint fall_ps);
+      longint ring_fall_ps;
+      ring_fall_ps = longint'(ring_fall_time * 1000.0);
+      while (near_edge(fall_ps, core_t0_ps + core_ps / 2, core_ps)
+             || near_edge(fall_ps, dac_t0_ps[0] + 2 * core_ps, 4 * core_ps)
+             || near_edge(fall_ps, dac_t0_ps[1] + 2 * core_ps, 4 * core_ps)
+             || near_edge(fall_ps, ring_fall_ps, ring_ps))
+        fall_ps += 5;
+      return fall_ps;
+    endfunction
+
+    task por_cases();
+      ring_packet packet;
+      bit [31:0]  value;
+      bit [31:0]  status;
+      bit [3:0]   target;
+      int         kind;
+      int         step;
+      int         result;
+      int         lane;
+      int         address;
+      longint     aim_ps;
+      longint     offset_ps;
+
+      for (int n = 0; n < 24; n++) begin
+        kind = n < 12 ? 0 : (n < 18 ? 1 : 2);
+        step = kind == 0 ? n : (kind == 1 ? n - 12 : n - 18);
+
+        // drawn register state
+        for (int b = 0; b < 2; b++) begin
+          valid_mode[b] = $urandom_range(2, 0) == 0 ? VALID_RANDOM : VALID_ALWAYS;
+          valid_percent[b] = $urandom_range(95, 40);
+        end
+        reg_write(REG_COEF_ADDR, {21'd0, 2'($urandom_range(lanes - 1, 0)), 9'($urandom)});
+        reg_write(REG_COEF_DATA, $urandom);
+        reg_write(REG_CAP_ADDR, $urandom);
+        if (kind == 2)
+          write_ctrl({ctrl_value[3], 3'($urandom_range(7, 0))});
+        else
+          write_ctrl({ctrl_value[3], 3'($urandom_range(7, 0)) | 3'b100});
+        if (kind == 0 && cap_expect != CAP_BUSY && $urandom_range(1, 0))
+          start_capture(result);
+        if (kind != 1 && $urandom_range(3, 0) == 0)
+          obs_enable = 1'b0;
+
+        // the aimed request
+        post_when_empty();
+        case (kind)
+          0: packet = ring_post(1'b1, 1'b1, 0, REG_COEF_CMD, 32'h2, 6);
+          1: begin
+            packet = ring_post(1'b1, 1'b1, 0, REG_CAP_CTRL, 32'h1, 6);
+            packet.action = ACTION_CAPTURE;
+          end
+          default: begin
+            target = ctrl_value ^ 4'($urandom_range(15, 1));
+            packet = ring_post(1'b1, 1'b1, 0, REG_CTRL, {28'd0, target}, 6);
+            packet.action = ACTION_CTRL;
+          end
+        endcase
+        wait (packet.commit_cycle >= 0);
+        case (kind)
+          0: offset_ps = step * core_ps + $urandom_range(int'(core_ps) / 4, 0);
+          1: offset_ps = step * obs_ps / 2;
+          default: offset_ps = step * ring_ps / 4;
+        endcase
+        aim_ps = por_clear_of_monitors(offset_ps + commit_edge_ps(packet.commit_time) + 7) - 7 - now_ps();
+        if (aim_ps > 0)
+          #(ns(aim_ps));
+        power_on_reset(100.0);
+        ring_wait(packet);
+
+        // every register at its reset value
+        wait_ring(2);
+        read_id();
+        reg_read(REG_CTRL, value);
+        if (value != 32'h0)
+          bench_error($sformatf("CTRL reads %08x after por_n", value));
+        reg_read(REG_RESET, value);
+        if (value != 32'h0)
+          bench_error($sformatf("RESET reads %08x after por_n", value));
+        reg_read(REG_COEF_ADDR, value);
+        if (value != 32'h0)
+          bench_error($sformatf("COEF_ADDR reads %08x after por_n", value));
+        reg_read(REG_COEF_DATA, value);
+        if (value != 32'h0)
+          bench_error($sformatf("COEF_DATA reads %08x after por_n", value));
+        reg_read(REG_CAP_ADDR, value);
+        if (value != 32'h0)
+          bench_error($sformatf("CAP_ADDR reads %08x after por_n", value));
+        read_status(status);
+        if (status != (obs_enable ? 32'h0 : 32'h800))
+          bench_error($sformatf("STATUS %08x after por_n aimed %0d ps into a %s", status, offset_ps,
+                                kind == 0 ? "coefficient read" : (kind == 1 ? "capture start" : "CTRL change")));
+        reg_access(1'b0, REG_CAP_DATA, 32'h0, ACTION_NONE, result, value);
+        if (result != ST_REFUSED)
+          bench_error($sformatf("CAP_DATA read after por_n answered %s", status_name(result)));
+        if (!obs_enable) begin
+          obs_enable = 1'b1;
+          await_status(32'h0000_0800, 32'h0, 1000.0, "obs reset after obs_clk starts", status);
+        end
+
+        // a coefficient read and both streams work again
+        lane = $urandom_range(lanes - 1, 0);
+        address = coef_address($urandom_range(1, 0), $urandom_range(3, 0), $urandom_range(1, 0), 0);
+        read_coefficient(lane, address, value);
+        if (value != reference.coef.word[lane][1][address])
+          bench_error($sformatf("coefficient lane %0d word %03x reads %08x after por_n, holds %08x",
+                                lane, address, value, reference.coef.word[lane][1][address]));
+        resume_traffic("por_n from a drawn register state");
+        por_runs++;
+      end
+    endtask
+
+    task test_reset_cases();
+      bit [3:0] aimed_sets [3];
+      bit [3:0] domains;
+      int       variant;
+      int       access;
+      int       result;
+      longint   edge_ps;
+
+      start_up(2047, 1'b0);
+      load_shadow(COEF_RANDOM, bins_for(2047));
+      swap_banks();
+      load_shadow(COEF_RANDOM, bins_for(2047));
+      obs_enable = 1'b1;
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_ALWAYS;
+      write_ctrl({ctrl_value[3], 3'b111});
+      wait_core(300);
+
+      // sets that quiesce no FIFO, aimed to the ring cycle
+      aimed_sets = '{4'b1000, 4'b0111, 4'b1111};
+      for (int n = 0; n < 12; n++) begin
+        domains = aimed_sets[n % 3];
+        variant = (n / 3) % 3;
+        if (domains == 4'b1000 || (domains == 4'b1111 && n > 6))
+          access = 2;
+        else
+          access = n < 6 ? 0 : 1;
+        // the first coefficient command must not meet the swap that follows a core reset on bank 1
+        if (variant == 0 && access < 2 && ctrl_value[3])
+          swap_banks();
+        if (n == 0)
+          start_capture(result);
+        aimed_reset(domains, variant, access, variant != 0 && n != 8, 1'b0, edge_ps);
+      end
+
+      // every set, from a drawn start state, to its end
+      for (int n = 0; n < 21; n++)
+        random_reset(n < 15 ? 4'(n + 1) : 4'(1 << ((n - 15) % 3)));
+
+      obs_cases();
+      done_sweep();
+      por_cases();
+      drain();
+      check_model_coverage();
+      $display("reset cases: %0d aimed sequences, %0d core releases timed, %0d frame restarts, %0d drawn resets, %0d FIFO losses counted, %0d por_n",
+               aimed_runs, release_checks, frame_checks, drawn_resets, resumed_bands, por_runs);
+      if (aimed_runs < 14 || release_checks == 0 || drawn_resets < 21 || resumed_bands < 8 || por_runs < 24)
+        bench_error("bench: reset cases left out");
+    endtask
   endclass
 
   sequences run;
@@ -2077,6 +2971,7 @@ module heuchera_dpd_tb;
       "capture": begin watchdog_ns = 900000.0; run.test_capture(); end
       "clock_stop": begin watchdog_ns = 1000000.0; run.test_clock_stop(); end
       "resets": begin watchdog_ns = 1500000.0; run.test_resets(); end
+      "reset_cases": begin watchdog_ns = 3000000.0; run.test_reset_cases(); end
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
