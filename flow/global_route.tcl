@@ -7,12 +7,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # GLOBAL ROUTE
-# The same adjustments as the route estimate at placement, which showed no overflow
+# The same adjustments as the route estimate at placement, which showed no overflow. With the
+# default 50 iterations the router left 6 gcells over at dout1 pins on the macros' top edges,
+# still falling when it stopped; 200 took them to none.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
+global_route -verbose -congestion_iterations 200 -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
 # The incremental routes that keep the estimate current during repair stopped setup repair
@@ -28,7 +30,7 @@ repair_hold 0.05
 remove_dead_buffers
 detailed_placement
 global_route -end_incremental -allow_congestion
-global_route -verbose -congestion_report_file $reports/global_route_repair_congestion.rpt
+global_route -verbose -congestion_iterations 200 -congestion_report_file $reports/global_route_repair_congestion.rpt
 
 # ANTENNAS
 # The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
