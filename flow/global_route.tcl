@@ -18,14 +18,21 @@ global_route -verbose -congestion_iterations 200 -congestion_report_file $report
 
 # REPAIR ON ROUTED ESTIMATES
 # The incremental routes that keep the estimate current during repair stopped setup repair
-# with GRT-0232, and with congestion allowed setup repair ran over 20 minutes without ending,
-# so setup is repaired only after the tree. The incremental routes may overflow while repair
-# runs, and the whole design is then routed again, which must not.
+# with GRT-0232, and with congestion allowed setup repair with buffering ran over 20 minutes
+# without ending, so setup is repaired with buffers only after the tree. The incremental routes
+# may overflow while repair runs, and the whole design is then routed again, which must not.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental -allow_congestion
+
+# Fanout repair here put a buf_1 with 0.85 ns of slew on the synthesis bank's select tree, and the
+# worst path went from -0.23 to -1.21 ns, so the weakest buffer is held back while it runs.
+# Setup is then repaired by sizing alone, which the incremental routes can follow.
+set_dont_use sky130_fd_sc_hd__buf_1
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use sky130_fd_sc_hd__buf_1
+repair_timing -setup -setup_margin 0.2 -skip_buffering
 repair_hold 0.05
 remove_dead_buffers
 detailed_placement
