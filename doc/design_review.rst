@@ -5,7 +5,8 @@ The plan was checked against the requirements, the SRAM's LEF and Liberty
 and its own budgets by working concrete failing cases through it. Findings
 R1 to R8 were raised against the first plan and S1 to S4 against the plan
 with those fixes in. T1 and T2 were found by the project's own checks on the
-first routed layout, and U1 to U9 by reading that layout and its sign-off run.
+first routed layout, U1 to U9 by reading that layout and its sign-off run, and
+V1 to V7 by reading the closing run of the closure pass and the release run.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -233,3 +234,74 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        in the first run, and the stitch stage with the reset trees 34 s.
      - ``.ci/run`` from a clean clone
      - 1,479 s at 7e8a5de, 4 passed, with the sign-off decks running beside it
+   * - V1
+     - The port 0 read from a coefficient macro's falling-edge ``dout0``
+       crossed the die through the 4:1 select into ``coef_rdata`` in half a
+       cycle, and missed setup by 0.733 ns at ss.
+     - high
+     - Each lane registers both macros' ``dout0`` beside the macros one gated
+       edge after the read, and ``coef_rdata`` and the acknowledgement move one
+       edge later (RTL change 10658c1). A buffer sits at every loaded ``dout0``.
+     - sign-off setup at ss, bench (coefficient read-back in test=ring)
+     - release-dba913a: the path is off the worst list and func setup at ss
+       is met
+   * - V2
+     - The tree builder's delay chains on core_clk were timed before the leaf
+       passes and overshot by up to 1.1 ns, and two builder stages sat between
+       the port buffer and the root gates beside it.
+     - high
+     - The chains and those stages are removed, and every trunk fork is
+       balanced on the latest sink of each branch once the tree is complete
+       (``flow/cts.tcl``).
+     - own clock skew and insertion check on the final layout
+     - release-dba913a: core_clk 4.295 ns and 0.688 ns (from 4.776 and
+       1.098), still over 3.5 and 0.6. ring_clk 0.329 ns, met
+   * - V3
+     - Setup repair at placement left about 40 ``buf_1`` cells whose outputs
+       drove nothing.
+     - low
+     - They are removed after each repair (``flow/dead_cells.tcl``).
+     - the stage logs (``dead buffers removed``)
+     - 42 removed at placement and none left after the tree in
+       release-dba913a
+   * - V4
+     - Fanout repair at global route put a ``buf_1`` with 0.85 ns of slew on
+       the synthesis bank's select tree, and the worst path went from -0.23
+       to -1.21 ns.
+     - high
+     - ``buf_1`` is held back while repair runs at global route, and setup is
+       repaired there by sizing alone.
+     - global route log, sign-off setup
+     - release-dba913a: -0.887 ns after repair_design, +0.16 ns after sizing,
+       0.00 ns at the end of the stage
+   * - V5
+     - Global route ended with 6 gcells over at ``dout1`` pins on the macros'
+       top edges once the port 0 registers and buffers were in.
+     - medium
+     - 200 congestion iterations in place of 50.
+     - global route log
+     - no overflow in release-dba913a
+   * - V6
+     - The reset cases of the specification were covered only in part: no
+       access aimed at the first cycle after a sequence, sets of domains cut
+       off by ``por_n``, no check of the words a DAC reset loses.
+     - medium
+     - ``test=reset_cases`` (see the interface's Reset tests table, which
+       lists what stays covered only in part).
+     - bench on the RTL, gatesim on the synthesised and final netlists
+     - passed in release-dba913a. Fails on two broken RTL copies that
+       ``test=resets`` passes
+   * - V7
+     - Antenna repair at global route left 4,110 diodes (up to 22 on one
+       net, against 3,024 in all on the closing run), with no slew or
+       capacitance repair after it. 93 pins missed the 1.5 ns slew limit at
+       ss (worst 4.707 ns at a coefficient macro's ``din0[10]``), and 6
+       drivers were over capacitance (worst 620 fF).
+     - high
+     - Not fixed in release 1.0. Slew and capacitance repair must follow
+       antenna repair at global route, and the rise from 1 to 862
+       violations at the first antenna round between two global routes of
+       this pass is not yet explained.
+     - sign-off electrical check
+     - open, in signoff/pending
+

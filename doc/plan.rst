@@ -859,9 +859,14 @@ Leaf buffer and leaf wires                     0.45
 Total                                          2.95
 =============================================  ===========
 
-The closing run reached 4.776 ns, because the tree builder pads the ungated control branch with
-a chain of ``clkbuf_16`` delay buffers to match the gated branches, and the stages added under
-shallow registers lengthen every branch.
+The closing run of the closure pass reached 4.776 ns, because the tree builder padded the
+ungated control branch with a chain of ``clkbuf_16`` delay buffers timed before the leaf passes,
+and put two stages between the port buffer and the root gates beside it. The flow now removes
+both and balances each trunk fork on the latest sink of its branches once the tree is complete.
+The release run reached 4.295 ns of insertion and 0.688 ns of skew, with the latest sinks in
+band B's FIFO storage and the earliest at the core reset synchroniser on the ungated branch, so
+both targets are still open. The balance is timed on the placement estimate, and the extracted
+tree does not follow it exactly.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -178,3 +178,13 @@ not produce that figure.
      - 0
      - 635,440
      - closure_pass.rst
+   * - release-dba913a
+     - f918680 to placement, 5774911 tree, dba913a from global route
+     - ``make signoff``; GDS, every check and ``make handoff``
+     - +0.443
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 627,700
+     - release_1_0.rst
