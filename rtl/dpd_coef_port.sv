@@ -113,8 +113,8 @@ module dpd_coef_port #(
   end
 
   // READ DATA
-  // The macro is read at the third gated edge, the lanes take its output beside the macro at
-  // the fourth and the selected word crosses the die to this register at the fifth.
+  // The macro reads at the second gated edge, the lanes take its output beside the macro at the
+  // third and the selected word crosses the die to this register at the fourth.
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_rdata <= '0;
