@@ -71,7 +71,7 @@ the working checkout, with an empty build folder, and built it with `make signof
 commits up to dba913a landed. Synthesis through placement ran at f918680, the tree at 5774911
 and global route on at dba913a, and the inputs of each earlier stage are the same in content at
 dba913a, which is what decides whether a stage reruns. The commits after dba913a change only
-documents, run records and the pending list. The sign-off command's verdict is SIGNOFF FAIL, so
+documents, run records and the pending list, and 03a1478 corrects a comment in the RTL. The sign-off command's verdict is SIGNOFF FAIL, so
 `signoff run signoff/heuchera_dpd.toml --release` does not pass, and release 1.0 is not signed
 off. Its open items are those listed under Status, each in signoff/pending with its figure.
 
