@@ -299,9 +299,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        drivers were over capacitance (worst 620 fF).
      - high
      - Not fixed in release 1.0. Slew and capacitance repair must follow
-       antenna repair at global route, and the rise from 1 to 862
-       violations at the first antenna round between two global routes of
-       this pass is not yet explained.
+       antenna repair at global route. Why this layout needed a third more
+       diodes than the closing run's is not yet explained.
      - sign-off electrical check
      - open, in signoff/pending
 

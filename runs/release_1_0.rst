@@ -110,13 +110,12 @@ Setup at global route. Fanout repair put a ``buf_1`` with 0.85 ns of slew on the
 bank's select tree. With ``buf_1`` held back and a sizing-only setup repair after it, global
 route ended at 0.00 ns and extraction at +0.443 ns.
 
-Slew and capacitance, new in this run. Antenna repair at global route began at 862 violations, where the
-a5c2c55 run had begun at 1, and left 4,110 diodes (3,024 on the closing run), up to 22 on one
+Slew and capacitance, new in this run. Antenna repair at global route began at 862 violations and took five
+rounds to none, leaving 4,110 diodes (3,024 on the closing run), up to 22 on one
 net and 11 on each of 257 nets. Nothing repaired slew or capacitance after it. The worst driver,
 the repair buffer place25567, carries 620 fF against 353.4 fF, and the slew passes through the
-next buffer to ``din0[10]`` of lane 0's second coefficient macro. Why the first antenna round
-rose from 1 to 862 between the two global routes, which differ only in the repair before them,
-was not traced. Three clock pins are also over 150 ps at tt (worst 211 ps at
+next buffer to ``din0[10]`` of lane 0's second coefficient macro. Why this layout needed a
+third more diodes than the closing run's was not traced. Three clock pins are also over 150 ps at tt (worst 211 ps at
 ``u_stop_a.u_request_sync.stage1`` on daca_clk), and their cause was not traced.
 
 The sign-off command's verdict is SIGNOFF FAIL with 26 checks passed: slack failed only on the
