@@ -126,8 +126,8 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
   and the own checks beside it (floorplan rules, scan shift simulation, four-state simulation,
   clock skew and insertion, idle power) and prints one line for each. It takes about two hours
   to GDS on 8 threads and another hour for the checks. `ECO=1` adds the timing ECO on the
-  routed database, which stops in detailed routing on the current layout
-  (runs/closure_pass.rst). The sign-off command compares the specification's limits with the
+  routed database, which stopped in detailed routing on the closing run's layout
+  (runs/closure_pass.rst) and was not tried on the release run's. The sign-off command compares the specification's limits with the
   locked copy only where that copy can be found, and reports `lock` as N/A in a clone
   elsewhere. The release run's clone sat beside the working checkout, and lock passed there.
 - Hand-off views: `make handoff` (see Hand-off views), about 17 minutes on 4 threads.
