@@ -20,16 +20,18 @@ macros and the macros above them kept free of logic.
 **Status: release 1.0 is not signed off.** Release 1.0 is commit dba913a, built by the release
 run `release-dba913a` (runs/release_1_0.rst) from a fresh clone with an empty build folder, to
 GDS and through every sign-off check and own check. The verdict is SIGNOFF FAIL. Setup, hold,
-recovery and removal are met in both modes at every corner, DRC finds no violations, LVS passes, and every
-hand-off view reads back. Open, each in signoff/pending with its figure:
+recovery and removal are met in both modes at every corner, DRC finds no violations, LVS
+passes, and every hand-off view reads back. Open, each in signoff/pending with its figure:
 
-- Slew and capacitance: 93 pins over 1.5 ns of slew at ss (worst 4.707 ns at a coefficient macro's `din0[10]`) and 6 drivers over their capacitance limit (worst 620 fF against 353.4 fF). Antenna repair at global route left 4,110 diodes
-  (up to 22 on one net, 257 nets with 11), and nothing repaired slew or capacitance after it.
-  The worst driver, a repair buffer, carries 620 fF, and its slew passes through the next
-  buffer to the macro pin.
+- Slew and capacitance: 93 pins over 1.5 ns of slew at ss (worst 4.707 ns at a coefficient
+  macro's `din0[10]`) and 6 drivers over their capacitance limit (worst 620 fF against
+  353.4 fF). Antenna repair at global route left 4,110 diodes (up to 22 on one net, 257 nets
+  with 11), and nothing repaired slew or capacitance after it. The worst driver, a repair
+  buffer, carries 620 fF, and its slew passes through the next buffer to the macro pin.
 - The core_clk tree: 4.295 ns of insertion and 0.688 ns of skew at ss, against 3.5 and 0.6 ns
   (from 4.776 and 1.098 ns in the closing run of the closure pass).
-- Clock pin slew at tt: 3 of 7,507 clock pins over 150 ps, worst 211 ps at `u_stop_a.u_request_sync.stage1`.
+- Clock pin slew at tt: 3 of 7,507 clock pins over 150 ps, worst 211 ps at
+  `u_stop_a.u_request_sync.stage1`.
 
 ## Targets and results
 
