@@ -194,9 +194,12 @@ HANDOFF_CLOCKS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H
 
 handoff: $(HANDOFF)/readback.txt $(HANDOFF_CLOCKS)
 
-$(HANDOFF)/heuchera_dpd.lef $(HANDOFF)/heuchera_dpd.v $(HANDOFF)/heuchera_dpd_pwr.v &: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SETTINGS)
+# The abstract is removed when its antenna areas fail, so that the next run writes it again.
+$(HANDOFF)/heuchera_dpd.lef $(HANDOFF)/heuchera_dpd.v $(HANDOFF)/heuchera_dpd_pwr.v &: $(BUILD_DIR)/final.odb flow/handoff.tcl flow/handoff_antenna.py $(SETTINGS)
 	@mkdir -p $(LOGS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/handoff.log flow/handoff.tcl
+	$(TIMED) $(OPENROAD) -python -log $(LOGS)/handoff_antenna.log flow/handoff_antenna.py \
+	  || { rm -f $(HANDOFF)/heuchera_dpd.lef; exit 1; }
 
 $(HANDOFF)/heuchera_dpd.gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(HANDOFF)

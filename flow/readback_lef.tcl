@@ -101,11 +101,63 @@ if {[catch {
   }
   if {$supply_layer in $obstructed} { fail "$supply_layer is obstructed over the supply pins" }
 
+  # ANTENNA AREAS
+  # Every signal input must carry its gate area and every signal output its diffusion area. The
+  # values are taken from the text, because the Tcl binding cannot return them, and the reader
+  # must also hold a gate area model on each input.
+  set antenna {}
+  set file [open $abstract]
+  set pin ""
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      ANTENNAGATEAREA - ANTENNADIFFAREA - ANTENNAPARTIALMETALAREA {
+        if {$pin ne "" && [string is double -strict [lindex $words 1]] && [lindex $words 1] > 0} {
+          dict set antenna $pin [lindex $words 0] 1
+        }
+      }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+    }
+  }
+  close $file
+  set inputs 0
+  set outputs 0
+  set gated 0
+  set diffused 0
+  set partial 0
+  set bare {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set areas [expr {[dict exists $antenna $name] ? [dict get $antenna $name] : {}}]
+    if {[dict exists $areas ANTENNAPARTIALMETALAREA]} { incr partial }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+      if {[dict exists $areas ANTENNAGATEAREA] && [$mterm hasDefaultAntennaModel]} {
+        incr gated
+      } else {
+        lappend bare $name
+      }
+    } else {
+      incr outputs
+      if {[dict exists $areas ANTENNADIFFAREA]} {
+        incr diffused
+      } else {
+        lappend bare $name
+      }
+    }
+  }
+  if {[llength $bare] > 0} {
+    fail "antenna areas missing: gate area on $gated of $inputs inputs, diffusion area on $diffused of $outputs outputs ([join [lrange $bare 0 4] ", "])"
+  }
+
   set per_side [lmap edge {west east north south} {
     expr {[dict exists $sides $edge] ? "$edge [dict size [dict get $sides $edge]]" : "$edge 0"}
   }]
-  puts [format "readback: PASS openroad with the technology LEF: macro %.2f x %.2f um and %d pins as final.odb (signal pins by edge: %s; VDD %d and VSS %d %s straps), obstruction on %s" \
-    $width $height $pins [join $per_side ", "] [dict get $straps VDD] [dict get $straps VSS] $supply_layer [join $obstructed " "]]
+  puts [format "readback: PASS openroad with the technology LEF: macro %.2f x %.2f um and %d pins as final.odb (signal pins by edge: %s; VDD %d and VSS %d %s straps), obstruction on %s, gate area on %d of %d inputs, diffusion area on %d of %d outputs, partial metal area on %d signal pins" \
+    $width $height $pins [join $per_side ", "] [dict get $straps VDD] [dict get $straps VSS] $supply_layer [join $obstructed " "] \
+    $gated $inputs $diffused $outputs $partial]
 } message]} {
   fail "error: $message"
 }

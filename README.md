@@ -85,18 +85,35 @@ build/heuchera_dpd/handoff/, and reads each one back with the tool that will use
 
 | View | Read back by | Result |
 | --- | --- | --- |
-| heuchera_dpd.lef, abstract with the met5 straps as VDD and VSS pin shapes | OpenROAD, with the technology LEF, against final.odb | size and all 218 pins equal |
+| heuchera_dpd.lef, abstract with the met5 straps as VDD and VSS pin shapes and antenna areas on every signal pin | OpenROAD, with the technology LEF, against final.odb | size and all 218 pins equal, gate area on all 127 inputs and diffusion area on all 89 outputs (antenna areas in a later run, below) |
 | heuchera_dpd.gds | KLayout, beside the LEF | one top cell, outline equal to the LEF's size |
 | heuchera_dpd_ss.lib, _tt.lib, _ff.lib, each written in a session with only its corner loaded, from constraints without set_driving_cell | OpenSTA | read, pins match the netlist, VDD and VSS as supply pins |
 | heuchera_dpd.v and heuchera_dpd_pwr.v (with supply pins) | OpenSTA | linked |
 | heuchera_dpd_ss.spef, _tt.spef, _ff.spef | OpenSTA with the netlist | every loaded net annotated |
 | heuchera_dpd_func.sdc, heuchera_dpd_scan_shift.sdc, with the measured clock insertion delays | OpenSTA with the netlist | five clocks, no unconstrained endpoint |
 
-Not read back: the LEF and the models have not been used in a chip-level route or timing run,
-the models' arcs were not compared with flat timing, there is no scan_shift model, and the
-abstract has no antenna values. The models' clock tree paths leave out the clock pin's driver
-(core_clk's latest sink reads 4.366 ns in the model against 4.776 ns measured with the SDC's
-driver on the closing run's database).
+Each signal pin of the abstract carries the antenna areas of its net inside the block, taken
+from the cell masters in the final database (flow/handoff_antenna.py):
+
+- ANTENNAGATEAREA, the summed gate area of the cell pins on the net.
+- ANTENNADIFFAREA, the summed diffusion area of the driver and diode pins on the net.
+- ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA by layer, from the net's routed shapes.
+  Segments and via pads that overlap are counted twice, so these areas err high.
+
+No port net of the release database carries a diode, so inputs have a gate area only and
+outputs a diffusion area only.
+
+The release run wrote its abstract before these areas were added. The LEF rule and the LEF
+read-back have since been run on the release run's database (release-dba913a), and no other
+view was rebuilt. Every input carries a gate area of 0.126 to 1.485 um2 and every output a
+diffusion area of 0.891 um2. The read-back fails on an abstract whose antenna lines are taken
+out (tests/cases/handoff_antenna_missing.sh).
+
+Not read back: the LEF and the models have not been used in a chip-level route, antenna check
+or timing run, the models' arcs were not compared with flat timing, and there is no scan_shift
+model. The models' clock tree paths leave out the clock pin's driver (core_clk's latest sink
+reads 4.366 ns in the model against 4.776 ns measured with the SDC's driver on the closing
+run's database).
 
 ## RTL freeze
 
