@@ -31,6 +31,7 @@ stitched_INPUTS = flow/scan_stitch.tcl flow/reset_tree.tcl $(SETTINGS) $(SDC)
 placed_INPUTS = flow/place.tcl flow/dead_cells.tcl $(SETTINGS) $(SDC)
 cts_INPUTS = flow/cts.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
 global_route_INPUTS = flow/global_route.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
+global_route_repair_INPUTS = flow/global_route_repair.tcl $(CORNERS) $(SDC)
 routed_INPUTS = flow/route.tcl $(SETTINGS)
 eco_INPUTS = flow/eco.tcl $(CORNERS) $(SDC)
 final_INPUTS = flow/final.tcl $(SETTINGS)
@@ -41,7 +42,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power handoff ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power handoff ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -52,6 +53,7 @@ stitch: $(BUILD_DIR)/stitched.odb
 place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
+global_route_repair: $(BUILD_DIR)/global_route_repair.odb
 route: $(BUILD_DIR)/routed.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
@@ -97,7 +99,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/routed
+$(BUILD_DIR)/global_route_repair.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/global_route_repair
+	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route_repair.log flow/global_route_repair.tcl
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route_repair.odb $(STAMPS)/routed
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE

@@ -43,22 +43,6 @@ global_route -verbose -congestion_iterations 200 -congestion_report_file $report
 # The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
 repair_antennas_all -iterations 5 -ratio_margin 30
 
-# SLEW AND CAPACITANCE ON THE FINAL ROUTES
-# The full route after repair sent some 0.9 to 1.2 mm connections between placement's repeaters
-# round the macro channels on met1 and met2 (4.3 mm routed on one of them), antenna repair then
-# hung up to 11 diodes on each, and nothing repaired them afterwards: on the release layout 93
-# pins missed slew and 6 drivers capacitance at ss. Slew and capacitance are repaired once more
-# on the routes as they now stand, and the antennas of the nets that this changes are repaired
-# again. The incremental route must end without overflow.
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance
-global_route -start_incremental -allow_congestion
-set_dont_use sky130_fd_sc_hd__buf_1
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use sky130_fd_sc_hd__buf_1
-detailed_placement
-global_route -end_incremental
-repair_antennas_all -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing

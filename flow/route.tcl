@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $build/global_route.odb
+read_db $build/global_route_repair.odb
 if {![grt::have_routes]} { error "no global routes in the database" }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -153,7 +153,7 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
 - Reports: `make reset_report` tabulates each domain's reset tree on the final views (pins,
   levels, tree delay, recovery and removal, by mode and corner). `make size_by_unit` gives
   cells and area by unit from synthesis.
-- Flow stages: `make synth floorplan scan pdn global stitch place cts global_route route eco
+- Flow stages: `make synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco
   final gds`, each writing a checkpoint under `build/heuchera_dpd/`. A stage reruns when the
   content of its inputs changes. `LANES=3 make ...` builds another lane count.
 - The filter-bank figures: `python3 model/filterbank_figures.py`.
