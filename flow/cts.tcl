@@ -279,20 +279,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $split leaf buffers added by splitting"
-
-# DUMMY LOADS
-# The builder's dummy loads stay where it put them when the passes above move their driver. On
-# the release layout three stood 370 to 790 um from their buffers, and one such wire gave three
-# clock pins 211 ps of slew at tt. Each goes beside its driver before the branches are timed.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![dummy_load $inst]} continue
-  set net [[$inst findITerm A] getNet]
-  if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} continue
-  $inst setLocation {*}[[$driver getInst] getLocation]
-  incr moved
-}
-puts "cts: $moved dummy loads moved beside their drivers"
 detailed_placement
 
 # BRANCH BALANCING
