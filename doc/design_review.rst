@@ -6,7 +6,8 @@ and its own budgets by working concrete failing cases through it. Findings
 R1 to R8 were raised against the first plan and S1 to S4 against the plan
 with those fixes in. T1 and T2 were found by the project's own checks on the
 first routed layout, U1 to U9 by reading that layout and its sign-off run, and
-V1 to V7 by reading the closing run of the closure pass and the release run.
+V1 to V7 by reading the closing run of the closure pass and the release run,
+and V8 to V10 by reading the release database and the runs after it.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -298,9 +299,41 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        ss (worst 4.707 ns at a coefficient macro's ``din0[10]``), and 6
        drivers were over capacitance (worst 620 fF).
      - high
-     - Not fixed in release 1.0. Slew and capacitance repair must follow
-       antenna repair at global route. Why this layout needed a third more
-       diodes than the closing run's is not yet explained.
+     - Slew and capacitance are repaired again on the final global routes, in
+       a stage of their own after the antenna rounds
+       (``flow/global_route_repair.tcl``). The detour on met1 and met2 comes
+       from global route's full route after repair. Why this layout needed a
+       third more diodes than the closing run's is not explained.
      - sign-off electrical check
-     - open, in signoff/pending
+     - eval-release-repair (the release run's global route database, routed
+       again): no pin over slew or capacitance. No run of record yet, so the
+       release figures stay in signoff/pending
+   * - V8
+     - Leaf splitting in the tree stage moves leaf buffers away from the tree
+       builder's dummy loads. One stood 788 um from its driver, and its wire
+       gave three daca_clk pins 211 ps of slew at tt.
+     - medium
+     - Dummy loads more than 200 um from their driver are moved beside it in
+       the repair stage after global route.
+     - sign-off clock pin slew at tt
+     - eval-release-repair-dummy: 211 to 163 ps, still over 150 ps, because
+       a diode that antenna repair put at the old wire's far end keeps the
+       wire. Open
+   * - V9
+     - The hand-off abstract carried no antenna values, so a chip-level router
+       could leave violations on nets that cross the block's edge.
+     - medium
+     - Gate, diffusion and partial metal areas on every signal pin
+       (``flow/handoff_antenna.py``), checked at read-back.
+     - LEF read-back, tests/cases/handoff_antenna_missing.sh
+     - every signal pin of the release database's abstract carries them. The
+       full ``make handoff`` has not run with it
+   * - V10
+     - Global route's first antenna round puts 3,700 to 3,900 diodes on long
+       met1 and met2 routes and reroutes about 2,100 nets. With the dummy loads
+       moved in the tree stage that reroute failed with GRT-0232 (clean-8cc0e33).
+     - high
+     - Not fixed. The tree stage keeps its release content, which routes.
+     - global route log
+     - open
 

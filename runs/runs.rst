@@ -188,3 +188,33 @@ not produce that figure.
      - 0
      - 627,700
      - release_1_0.rst
+   * - eval-release-repair
+     - 8cc0e33, from release-dba913a's global route database
+     - repair stage, detailed route, fill, GDS; ``signoff run --only``, no sign-off
+     - +0.529
+     - \-
+     - +0.032
+     - 0
+     - 0
+     - \-
+     - electrical_repair.rst
+   * - eval-release-repair-dummy
+     - 729525c, from release-dba913a's global route database
+     - as above, with the far dummy loads moved; DRC and LVS not run
+     - +0.512
+     - \-
+     - +0.037
+     - 0
+     - \-
+     - \-
+     - electrical_repair.rst
+   * - clean-8cc0e33
+     - 8cc0e33, fresh clone
+     - stopped in global route, GRT-0232 in antenna repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - electrical_repair.rst

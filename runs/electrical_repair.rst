@@ -1,0 +1,166 @@
+Slew, capacitance and clock pin slew after the release
+======================================================
+
+Release 1.0 (release_1_0.rst) left three misses besides the core_clk tree: 93 pins over slew and
+6 drivers over capacitance at ss, and 3 clock pins over 150 ps at tt. We traced both to the
+release database and moved their repair to where the cause arises. The fixes were judged on
+the release run's own global route database, and a clean run at 8cc0e33 stopped in global
+route. No sign-off run of record has been made with them, so the release run's figures remain
+those of record.
+
+Slew and capacitance
+--------------------
+
+The failing nets are a handful of 0.9 to 1.2 mm connections between placement's ``buf_4``
+repeaters, each carrying 7 to 14 diodes. Their routes are three to four times their pins'
+half perimeter, almost all on met1 and met2. The global route guides of global_route.odb show
+the same detour (net25147: 2,335 um of met1 and 2,508 um of met2 guides), so the detour comes
+from the full route of 200 congestion iterations after repair, not from detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Half perimeter
+     - Routed, by layer
+     - Diodes
+     - C at ss, extracted
+   * - net25147 (place25148, to place25147 and a macro ``din0``)
+     - 896 um
+     - met1 1,955, met2 2,343 um
+     - 7
+     - 583 fF
+   * - net25566 (place25567, to ``u_stop_b`` clock gate and three cells)
+     - 1,176 um
+     - met1 1,223, met2 1,893, met3 383, met4 172 um
+     - 14
+     - 594 fF
+   * - net25117 (place25118)
+     - 934 um
+     - met1 1,384, met2 2,024, met3 22, met4 53 um
+     - 11
+     - 451 fF
+   * - net25084 (place25085)
+     - 1,015 um
+     - met1 1,473, met2 1,353, met3 35 um
+     - 11
+     - 407 fF
+
+The first antenna round found 862 violations, put in 288 jumpers, and then 3,851 diodes on the
+644 nets left. 257 nets end with exactly 11 diodes, most of them long two-pin nets between the
+macro rows and the centre band. Nets into SRAM inputs account for 70 of the nets with diodes and
+516 of the diodes in the release database. Nothing repaired slew or capacitance after the antenna rounds, although the
+global route estimate reads these nets as failing (5.29 ns at ANTENNA_1077, 0.69 pF at
+place25148 on global_route.odb).
+
+The repair now runs in a stage of its own, flow/global_route_repair.tcl, between global route
+and detailed route. It reads global_route.odb, repairs slew and capacitance inside an
+incremental route, keeps setup by sizing, repairs hold, and repairs antennas again. Two earlier
+forms failed:
+
+- Inside the global route session, after the antenna rounds, repair_design stopped with
+  EST-0104 (inconsistent parasitics state). The same commands in a fresh session ran.
+- With fanout repair left on, the diodes counted as loads, and fanout repair put ``buf_2``
+  trees on ``u_core.u_analysis.branch[0]``. Setup on the estimate went from 0.00 to -0.86 ns.
+  Fanout is now repaired only before the antennas.
+
+On the release run's global_route.odb the stage inserted 63 buffers and resized 29 cells, left no
+slew or capacitance miss outside the SRAM pins on the estimate, and ended at +0.15 ns setup and
++0.05 ns hold. Antenna repair then found 12 violations and none after one round.
+
+That database was routed (0 violations, 0 antenna violations), filled and streamed, and
+``signoff run --only`` read it (run ``eval-release-repair``, not a sign-off). Electrical passed
+with no pin over slew or capacitance, and failed only on its two pending rows, which no longer
+have misses. Slack (+0.529 ns setup, +0.032 ns hold over both modes and every corner),
+corners, parasitics, antenna, routing, power, ir, DRC and LVS passed.
+
+Clock pin slew
+--------------
+
+The three pins at 211 ps sit on ``clknet_2_0_0_daca_clk_buffered29682_regs``. Its leaf buffer
+drives three flops beside it, and a dummy load that the tree builder put on the net 788 um away.
+Leaf splitting in the tree stage moved the buffer and left the dummy load where it was. On the
+release tree two more dummy loads stand 368 and 375 um from their drivers, and the rest within
+150 um.
+
+The first fix moved every dummy load beside its driver in the tree stage, before the branches
+are balanced. On the placement estimate of the release placement it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (insertion and skew at ss, placement estimate)
+     - Release tree
+     - Dummy loads moved
+   * - core_clk
+     - 4.330 and 0.539 ns
+     - 4.330 and 0.539 ns
+   * - daca_clk
+     - 2.035 and 0.189 ns
+     - 1.938 and 0.125 ns
+   * - dacb_clk
+     - 1.942 and 0.170 ns
+     - 1.875 and 0.103 ns
+
+The clean run at 8cc0e33 built this tree, and global route then stopped in its first antenna
+round. It inserted 3,727 diodes, and rerouting 2,106 nets ended with GRT-0232 (routing
+congestion too high) after 58 minutes. The release run had passed the same step with 3,851
+diodes, so the step is marginal and a small change in the tree was enough to tip it. The tree
+stage went back to its release content, which reproduces the release global route, and the
+repair stage moves only the dummy loads more than 200 um from their driver (the three above),
+rerouting only their nets.
+
+The repair stage with the dummy loads moved was run on the release run's global_route.odb,
+routed (0 violations, antennas clean after two rounds), filled, streamed and read by
+``signoff run --only`` (run ``eval-release-repair-dummy``). The three pins fell from 211 to
+163 ps at tt, still over 150 ps, with setup +0.512 ns, hold +0.037 ns and electrical clean as
+before. The leaf net still carries ANTENNA_3954, which antenna repair had put at the far end of
+the old wire, 660 um from the leaf buffer, so the wire stays. Taking such diodes off inside the
+stage's incremental route stopped repair_design with EST-0104, so that change was not kept. The
+next step is to take them off before the incremental route starts.
+
+An attempt in the same pass to split heavily loaded parent nets of core_clk (a level-4 net of
+the release tree carries 31 loads and 516 fF, and its buffer takes 0.75 ns at ss) gained
+0.013 ns of insertion on the placement estimate and raised skew from 0.539 to 0.597 ns, so it
+was not kept.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Built from
+     - Result
+   * - eval-release-repair
+     - 8cc0e33 (repair stage without the dummy loads)
+     - release-dba913a's global_route.odb
+     - routed, 0 violations. ``signoff run --only``: no slew or capacitance
+       miss, setup +0.529 ns, hold +0.032 ns, DRC and LVS pass. Clock pin slew
+       still 3 pins at 203.87 ps at tt
+   * - eval-release-repair-dummy
+     - 729525c
+     - release-dba913a's global_route.odb
+     - routed, 0 violations. ``signoff run --only`` (antenna, corners, parasitics,
+       slack, clocks, electrical, routing): no slew or capacitance miss, setup
+       +0.512 ns, hold +0.037 ns. Clock pin slew 3 pins at 163.08 ps at tt.
+       DRC and LVS not run
+   * - clean-8cc0e33
+     - 8cc0e33
+     - a fresh clone, empty build folder
+     - stopped in global route, GRT-0232 in the first antenna round
+
+Open
+----
+
+- Global route's antenna repair is marginal. Its first round puts 3,700 to 3,900 diodes on
+  long met1 and met2 routes, and a rerouting of 2,100 nets may fail. The long two-pin nets
+  between the macros and the centre band and the repeaters in the west strip beside the
+  macro column are where to start.
+- No sign-off run of record has been made since the release run, so the pending list keeps
+  the release figures.
+- Three daca_clk pins at 163 ps at tt, from the diode left at the far end of the moved dummy
+  load's wire.
+- The core_clk tree is unchanged.

@@ -33,6 +33,15 @@ passes, and every hand-off view reads back. Open, each in signoff/pending with i
 - Clock pin slew at tt: 3 of 7,507 clock pins over 150 ps, worst 211 ps at
   `u_stop_a.u_request_sync.stage1`.
 
+Since release 1.0, slew and capacitance are repaired again after global route's antenna rounds,
+in a stage of its own, and dummy loads that the tree stage leaves far from their drivers are
+moved there (runs/electrical_repair.rst). Both were judged on the release run's global route
+database, routed again and read by `signoff run --only`, which is no sign-off: no pin was left
+over slew or capacitance, and the three clock pins fell from 211 to 163 ps at tt, still over
+150 ps. A clean run at 8cc0e33 stopped in global route (GRT-0232 in antenna
+repair) after a change to the tree stage that has since been taken back. No run of record has
+been made with these changes, so the figures below are still the release run's.
+
 ## Targets and results
 
 Figures are from the release run `release-dba913a` at commit dba913a unless a row says
