@@ -49,9 +49,9 @@ from the full route of 200 congestion iterations after repair, not from detailed
 The first antenna round found 862 violations, put in 288 jumpers, and then 3,851 diodes on the
 644 nets left. 257 nets end with exactly 11 diodes, most of them long two-pin nets between the
 macro rows and the centre band. Nets into SRAM inputs account for 70 of the nets with diodes and
-516 of the diodes in the release database. Nothing repaired slew or capacitance after the antenna rounds, although the
-global route estimate reads these nets as failing (5.29 ns at ANTENNA_1077, 0.69 pF at
-place25148 on global_route.odb).
+516 of the diodes in the release database. Nothing repaired slew or capacitance after the
+antenna rounds, although the global route estimate reads these nets as failing (5.29 ns at
+ANTENNA_1077, 0.69 pF at place25148 on global_route.odb).
 
 The repair now runs in a stage of its own, flow/global_route_repair.tcl, between global route
 and detailed route. It reads global_route.odb, repairs slew and capacitance inside an
