@@ -116,8 +116,9 @@ routed (0 violations, antennas clean after two rounds), filled, streamed and rea
 163 ps at tt, still over 150 ps, with setup +0.512 ns, hold +0.037 ns and electrical clean as
 before. The leaf net still carries ANTENNA_3954, which antenna repair had put at the far end of
 the old wire, 660 um from the leaf buffer, so the wire stays. Taking such diodes off inside the
-stage's incremental route stopped repair_design with EST-0104, so that change was not kept. The
-next step is to take them off before the incremental route starts.
+stage's incremental route stopped repair_design with EST-0104, with or without a new estimate
+of parasitics after the edit, so that change was not kept. The next step is to take them off in
+a session of their own before the repair stage's incremental route starts.
 
 An attempt in the same pass to split heavily loaded parent nets of core_clk (a level-4 net of
 the release tree carries 31 loads and 516 fF, and its buffer takes 0.75 ns at ss) gained
