@@ -31,7 +31,7 @@ stitched_INPUTS = flow/scan_stitch.tcl flow/reset_tree.tcl $(SETTINGS) $(SDC)
 placed_INPUTS = flow/place.tcl flow/dead_cells.tcl $(SETTINGS) $(SDC)
 cts_INPUTS = flow/cts.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
 global_route_INPUTS = flow/global_route.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
-global_route_repair_INPUTS = flow/global_route_repair.tcl $(CORNERS) $(SDC)
+global_route_repair_INPUTS = flow/dummy_loads.tcl flow/global_route_repair.tcl $(CORNERS) $(SDC)
 routed_INPUTS = flow/route.tcl $(SETTINGS)
 eco_INPUTS = flow/eco.tcl $(CORNERS) $(SDC)
 final_INPUTS = flow/final.tcl $(SETTINGS)
@@ -100,6 +100,7 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
 
 $(BUILD_DIR)/global_route_repair.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/global_route_repair
+	$(TIMED) $(OPENROAD) -log $(LOGS)/dummy_loads.log flow/dummy_loads.tcl
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route_repair.log flow/global_route_repair.tcl
 
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route_repair.odb $(STAMPS)/routed
