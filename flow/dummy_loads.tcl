@@ -53,6 +53,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "dummy: $moved dummy loads moved, $removed diodes taken off"
+
+# Antenna repair names a new diode ANTENNA_<n> from the first free number on and does not skip
+# names that exist, so a gap left by a diode taken off makes a later repair create an instance
+# under a taken name, and the router crashed in setDiodeLoc on the route stage. The diodes with
+# the highest numbers take the free names, which leaves the names without a gap.
+set numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { lappend numbers $number }
+}
+set numbers [lsort -integer $numbers]
+set count [llength $numbers]
+set renamed 0
+foreach number [lrange $numbers [expr {$count - $removed}] end] {
+  for {set free 1} {[$block findInst ANTENNA_$free] ne "NULL"} {incr free} {}
+  if {$free > $count} break
+  set inst [$block findInst ANTENNA_$number]
+  $inst rename ANTENNA_$free
+  if {[$inst getName] ne "ANTENNA_$free"} { error "dummy: ANTENNA_$number not renamed ANTENNA_$free" }
+  incr renamed
+}
+for {set number 1} {$number <= $count} {incr number} {
+  if {[$block findInst ANTENNA_$number] eq "NULL"} { error "dummy: ANTENNA_$number missing after renaming" }
+}
+puts "dummy: $renamed diodes renamed, names ANTENNA_1 to ANTENNA_$count"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
