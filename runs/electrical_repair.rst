@@ -117,8 +117,30 @@ routed (0 violations, antennas clean after two rounds), filled, streamed and rea
 before. The leaf net still carries ANTENNA_3954, which antenna repair had put at the far end of
 the old wire, 660 um from the leaf buffer, so the wire stays. Taking such diodes off inside the
 stage's incremental route stopped repair_design with EST-0104, with or without a new estimate
-of parasitics after the edit, so that change was not kept. The next step is to take them off in
-a session of their own before the repair stage's incremental route starts.
+of parasitics after the edit, so that change was not kept.
+
+The dummy loads now move in a session of their own (flow/dummy_loads.tcl), which reads
+global_route.odb, moves each dummy load more than 200 um from its driver beside it, takes off
+the diodes more than 200 um from the driver on the same net, legalises, routes only those nets
+again inside an incremental route, and writes global_route_dummy.odb for the repair session.
+On the release run's global route it moved the three loads and took off two diodes
+(ANTENNA_1147 on a core_clk leaf net and ANTENNA_3954). Two other forms failed:
+
+- An incremental route for the dummy loads ahead of the repair in the same session: repair_design
+  then stopped with RSZ-0074 (no route found to one of a net's two pins) on an unrelated net.
+- The dummy session as above, without renaming: detailed routing ran to the end, and the
+  route stage's antenna repair then crashed (signal 11 in ``RepairAntennas::setDiodeLoc``).
+  Antenna repair names a new diode ANTENNA_<n> from the first free number on and does not
+  skip names that exist, so the gaps at 1147 and 3954 made it create an instance under a taken
+  name. The two highest-numbered diodes now take the free names, and the session stops if a
+  number between 1 and the count is missing.
+
+With the session of 6c09429, the release run's global_route.odb was taken through the dummy
+session, the repair session and detailed route at 8 threads (0 violations, antennas clean after
+one round of 134 diodes), filled, streamed and read by ``signoff run --only`` (run
+``eval-release-dummy-session``, not a sign-off). No clock pin is over 150 ps at tt any more (worst
+93.94 ps, at a FIFO flop of band B), electrical passes with no pin over slew or capacitance, and
+setup is +0.542 ns, hold +0.023 ns over both modes and every corner.
 
 An attempt in the same pass to split heavily loaded parent nets of core_clk (a level-4 net of
 the release tree carries 31 loads and 516 fF, and its buffer takes 0.75 ns at ss) gained
@@ -147,6 +169,13 @@ Runs
      - routed, 0 violations. ``signoff run --only`` (antenna, corners, parasitics,
        slack, clocks, electrical, routing): no slew or capacitance miss, setup
        +0.512 ns, hold +0.037 ns. Clock pin slew 3 pins at 163.08 ps at tt.
+       DRC and LVS not run
+   * - eval-release-dummy-session
+     - 6c09429
+     - release-dba913a's global_route.odb
+     - routed, 0 violations. ``signoff run --only`` (antenna, corners,
+       parasitics, slack, clocks, electrical, routing): all pass. Clock pin
+       slew 93.94 ps at tt, no pin over; setup +0.542 ns, hold +0.023 ns.
        DRC and LVS not run
    * - clean-8cc0e33
      - 8cc0e33

@@ -208,6 +208,17 @@ not produce that figure.
      - \-
      - \-
      - electrical_repair.rst
+   * - eval-release-dummy-session
+     - 6c09429, from release-dba913a's global route database
+     - dummy-load session, repair stage, detailed route, fill, GDS; ``signoff run --only``
+       (no DRC or LVS), no sign-off
+     - +0.542
+     - \-
+     - +0.023
+     - 0
+     - 0
+     - \-
+     - electrical_repair.rst
    * - clean-8cc0e33
      - 8cc0e33, fresh clone
      - stopped in global route, GRT-0232 in antenna repair
