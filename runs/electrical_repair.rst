@@ -182,13 +182,55 @@ Runs
      - a fresh clone, empty build folder
      - stopped in global route, GRT-0232 in the first antenna round
 
+Antenna repair at global route
+------------------------------
+
+The nets that carry diodes on the release run's global_route.odb were tabulated
+(637 nets, 3,928 diodes, read from the database's guides and pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets with diodes
+     - Nets
+     - Diodes
+   * - all
+     - 637
+     - 3,928
+   * - driven by placement's repeaters (``net*``)
+     - 443
+     - \-
+   * - two pins besides the diodes
+     - 404
+     - 3,135
+   * - into an SRAM input
+     - 65
+     - 461
+   * - guides longer than 1.5 times the pins' half perimeter
+     - 193
+     - 882
+   * - half perimeter 250 to 1,000 um
+     - 480
+     - 3,024
+
+251 nets carry 11 diodes. The median half perimeter is 481 um and the median guide length
+676 um, of which a third is on met1 and met2. So most violations are not detours on low metal:
+they are repeater-to-repeater connections of 250 to 1,000 um into one small gate.
+
+The margin was tried once at global route: the stage on the release run's tree with
+``-ratio_margin 10`` in place of 30 (4 threads, global route only, not routed further). The first
+round found 664 violations in place of 862, and put in 2,840 diodes in place of 3,851, with
+1,622 nets rerouted in place of 2,209; setup on the estimate ended at +0.02 ns (-0.00 ns with
+30). That is a quarter fewer, not a cure, and the route stage's rounds would carry more. The
+repeater spacing that placement's repair chooses is where the cause lies. Neither change has
+been made.
+
 Open
 ----
 
 - Global route's antenna repair is marginal. Its first round puts 3,700 to 3,900 diodes on
-  long met1 and met2 routes, and a rerouting of 2,100 nets may fail. The long two-pin nets
-  between the macros and the centre band and the repeaters in the west strip beside the
-  macro column are where to start.
+  repeater-to-repeater nets of 250 to 1,000 um, and a rerouting of 2,100 nets may fail
+  (above).
 - No sign-off run of record has been made since the release run, so the pending list keeps
   the release figures.
 - Three daca_clk pins at 163 ps at tt, from the diode left at the far end of the moved dummy
