@@ -192,7 +192,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - A shared trunk with the gates at its end was tried and made insertion
        worse under the calibrated estimate (5.345 ns). Not fixed.
      - ``make clock_skew``
-     - open, listed as pending: 4.776 ns and 1.098 ns on clean-150e144
+     - open, listed as pending: 4.776 ns and 1.098 ns on clean-150e144,
+       4.266 ns and 0.657 ns on clean-6c09429
    * - U5
      - The macros' ``dout1`` pins drove up to 141.9 fF against their view's
        27.56 fF.
@@ -209,7 +210,9 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        run is made in a fresh clone with an empty build folder.
      - runs/signoff.csv
      - clean-150e144 (runs/closure_pass.rst), with ``ECO=0`` given on the
-       command line after the ECO stopped in routing
+       command line after the ECO stopped in routing. clean-6c09429
+       (runs/clean_6c09429.rst): a fresh clone at its own commit, default
+       ``make signoff``, row written to runs/signoff.csv
    * - U7
      - At ``LANES = 2`` synthesis gives 1.7 times the planned cell count, with
        no account of where the cells are.
@@ -256,7 +259,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        (``flow/cts.tcl``).
      - own clock skew and insertion check on the final layout
      - release-dba913a: core_clk 4.295 ns and 0.688 ns (from 4.776 and
-       1.098), still over 3.5 and 0.6. ring_clk 0.329 ns, met
+       1.098), still over 3.5 and 0.6. ring_clk 0.329 ns, met.
+       clean-6c09429: core_clk 4.266 ns and 0.657 ns, ring_clk 0.334 ns
    * - V3
      - Setup repair at placement left about 40 ``buf_1`` cells whose outputs
        drove nothing.
@@ -306,19 +310,22 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        third more diodes than the closing run's is not explained.
      - sign-off electrical check
      - eval-release-repair (the release run's global route database, routed
-       again): no pin over slew or capacitance. No run of record yet, so the
-       release figures stay in signoff/pending
+       again): no pin over slew or capacitance. clean-6c09429: no pin over
+       slew or capacitance at any corner, fixed
    * - V8
      - Leaf splitting in the tree stage moves leaf buffers away from the tree
        builder's dummy loads. One stood 788 um from its driver, and its wire
        gave three daca_clk pins 211 ps of slew at tt.
      - medium
-     - Dummy loads more than 200 um from their driver are moved beside it in
-       the repair stage after global route.
+     - Dummy loads more than 200 um from their driver are moved beside it
+       after global route, and the diodes left over 200 um away on their nets
+       are taken off, in a session of its own before the repair stage
+       (``flow/dummy_loads.tcl``).
      - sign-off clock pin slew at tt
      - eval-release-repair-dummy: 211 to 163 ps, still over 150 ps, because
-       a diode that antenna repair put at the old wire's far end keeps the
-       wire. Open
+       a diode that antenna repair put at the old wire's far end kept the
+       wire. With the diodes taken off, clean-6c09429: 0 of 7,507 clock pins
+       over, worst 93.94 ps at tt, fixed
    * - V9
      - The hand-off abstract carried no antenna values, so a chip-level router
        could leave violations on nets that cross the block's edge.
@@ -326,14 +333,18 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - Gate, diffusion and partial metal areas on every signal pin
        (``flow/handoff_antenna.py``), checked at read-back.
      - LEF read-back, tests/cases/handoff_antenna_missing.sh
-     - every signal pin of the release database's abstract carries them. The
-       full ``make handoff`` has not run with it
+     - every signal pin of the release database's abstract carries them.
+       The full ``make handoff`` of clean-6c09429 ran with it
    * - V10
      - Global route's first antenna round puts 3,700 to 3,900 diodes on long
        met1 and met2 routes and reroutes about 2,100 nets. With the dummy loads
        moved in the tree stage that reroute failed with GRT-0232 (clean-8cc0e33).
      - high
-     - Not fixed. The tree stage keeps its release content, which routes.
+     - Not fixed. The tree stage keeps its release content, which routes
+       (clean-6c09429 passed the step as the release run did). Most diodes sit
+       on repeater nets of 250 to 1,000 um into one gate, and a margin of 10
+       in place of 30 cut the first round by a quarter
+       (runs/electrical_repair.rst).
      - global route log
      - open
 

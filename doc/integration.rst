@@ -9,9 +9,10 @@ straps. The ports, registers and their rules are in the Heuchera-DPD
 interface, the floorplan and clocking are derived in the Heuchera-DPD plan,
 and firmware follows the Heuchera-DPD reset and clock-stop sequence.
 
-Measured figures below name the run that made them. release-dba913a is the
-run of release 1.0, a fresh clone built to GDS at dba913a. Every figure that
-passes through an SRAM is an estimate (see SRAM views).
+Measured figures below name the run that made them. clean-6c09429 is the run
+of record, a fresh clone built to GDS at 6c09429, which the sign-off command
+passes; release-dba913a is the run of release 1.0, built at dba913a. Every
+figure that passes through an SRAM is an estimate (see SRAM views).
 
 Clocks
 ------
@@ -23,32 +24,32 @@ each on daca_clk, dacb_clk and obs_clk), so each pin is fed from a
 free-running source.
 
 ===========  =====  ========  ================================  ============  ===============
-Clock        Pin    Freq.     Source                            Target at ss  release-dba913a
+Clock        Pin    Freq.     Source                            Target at ss  clean-6c09429  
                                                                 (ns)          at ss (ns)
 ===========  =====  ========  ================================  ============  ===============
-core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     4.295 / 0.688
-daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.216 / 0.209
-dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     2.187 / 0.120
-obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.928 / 0.075
-ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.881 / 0.329
+core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     4.266 / 0.657
+daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.216 / 0.202
+dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     2.140 / 0.078
+obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.922 / 0.065
+ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.882 / 0.334
 ===========  =====  ========  ================================  ============  ===============
 
 Each pair is the insertion delay to the latest sink and the skew. core_clk
 misses both targets, which stand on the pending list. The hand-off SDC of
 each mode states, for every clock and corner, the measured arrival at the
 earliest sink, at the mean of the port registers and at the latest sink
-(below, func mode, release-dba913a). Port budgets count from that mean, so the
+(below, func mode, clean-6c09429). Port budgets count from that mean, so the
 chip must clock the register at its end of each port path against the arrival
 at the block's clock pin plus that mean.
 
 ==========  =======================  =======================  =======================
 Clock       ss_100C_1v60 (ns)        tt_025C_1v80 (ns)        ff_n40C_1v95 (ns)
 ==========  =======================  =======================  =======================
-core_clk    3.263 / 3.827 / 4.295    1.830 / 2.138 / 2.410    1.227 / 1.422 / 1.599
-daca_clk    1.816 / 2.031 / 2.216    1.020 / 1.132 / 1.239    0.678 / 0.755 / 0.826
-dacb_clk    1.870 / 2.012 / 2.187    1.032 / 1.121 / 1.237    0.680 / 0.742 / 0.824
-obs_clk     1.677 / 1.806 / 1.928    0.929 / 1.010 / 1.091    0.624 / 0.682 / 0.742
-ring_clk    2.310 / 2.653 / 2.881    1.330 / 1.507 / 1.636    0.887 / 1.003 / 1.088
+core_clk    3.265 / 3.822 / 4.266    1.831 / 2.135 / 2.391    1.228 / 1.420 / 1.587
+daca_clk    1.822 / 2.027 / 2.216    1.024 / 1.130 / 1.224    0.681 / 0.754 / 0.817
+dacb_clk    1.866 / 2.003 / 2.140    1.027 / 1.115 / 1.205    0.677 / 0.738 / 0.802
+obs_clk     1.681 / 1.806 / 1.922    0.932 / 1.010 / 1.088    0.626 / 0.683 / 0.740
+ring_clk    2.305 / 2.653 / 2.882    1.327 / 1.508 / 1.638    0.886 / 1.004 / 1.089
 ==========  =======================  =======================  =======================
 
 Each entry is the earliest sink, the mean arrival from which the port budgets
@@ -84,7 +85,7 @@ north   ``ring_*``, ``ring_clk``, ``core_clk``,     met2   ring_clk   25 ns each
 The band and DAC pins lie within the centre band of the west and east edges,
 and the observation pins under the capture macros. Each DAC output is
 launched on its own band clock, so the DAC samples it on that clock. On
-release-dba913a every port register lies within 0.366 ns of its clock's mean
+clean-6c09429 every port register lies within 0.358 ns of its clock's mean
 arrival (core_clk at ss), inside the 0.5 ns bar.
 
 Power-on reset
@@ -201,7 +202,7 @@ Hand-off views
 ``make handoff`` writes the views to ``build/heuchera_dpd/handoff/`` from the
 final database, one corner per session, and reads each back with its own tool
 (LEF and GDS in OpenROAD and KLayout, the others in OpenSTA), listing the
-verdicts in ``readback.txt``. On release-dba913a every view read back.
+verdicts in ``readback.txt``. On clean-6c09429 every view read back.
 
 ==========  =================================  ==============================================
 View        Files                              Content

@@ -865,8 +865,9 @@ and put two stages between the port buffer and the root gates beside it. The flo
 both and balances each trunk fork on the latest sink of its branches once the tree is complete.
 The release run reached 4.295 ns of insertion and 0.688 ns of skew, with the latest sinks in
 band B's FIFO storage and the earliest at the core reset synchroniser on the ungated branch, so
-both targets are still open. The balance is timed on the placement estimate, and the extracted
-tree does not follow it exactly.
+both targets are still open. The run of record, clean-6c09429, which moves the tree's far
+dummy loads beside their drivers after global route, reached 4.266 ns and 0.657 ns. The balance
+is timed on the placement estimate, and the extracted tree does not follow it exactly.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,8 +5,8 @@ Release 1.0 (release_1_0.rst) left three misses besides the core_clk tree: 93 pi
 6 drivers over capacitance at ss, and 3 clock pins over 150 ps at tt. We traced both to the
 release database and moved their repair to where the cause arises. The fixes were judged on
 the release run's own global route database, and a clean run at 8cc0e33 stopped in global
-route. No sign-off run of record has been made with them, so the release run's figures remain
-those of record.
+route. The clean run at 6c09429 (clean_6c09429.rst), made with them from a fresh clone, is
+the run of record since: it has no pin over slew, capacitance or the clock pin slew limit.
 
 Slew and capacitance
 --------------------
@@ -222,8 +222,8 @@ The margin was tried once at global route: the stage on the release run's tree w
 round found 664 violations in place of 862, and put in 2,840 diodes in place of 3,851, with
 1,622 nets rerouted in place of 2,209; setup on the estimate ended at +0.02 ns (-0.00 ns with
 30). That is a quarter fewer, not a cure, and the route stage's rounds would carry more. The
-repeater spacing that placement's repair chooses is where the cause lies. Neither change has
-been made.
+repeater spacing that placement's repair chooses is where the cause lies. Neither the margin
+nor the repeater spacing has been changed.
 
 Open
 ----
@@ -231,8 +231,4 @@ Open
 - Global route's antenna repair is marginal. Its first round puts 3,700 to 3,900 diodes on
   repeater-to-repeater nets of 250 to 1,000 um, and a rerouting of 2,100 nets may fail
   (above).
-- No sign-off run of record has been made since the release run, so the pending list keeps
-  the release figures.
-- Three daca_clk pins at 163 ps at tt, from the diode left at the far end of the moved dummy
-  load's wire.
-- The core_clk tree is unchanged.
+- The core_clk tree (4.266 ns and 0.657 ns on clean-6c09429).

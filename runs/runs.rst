@@ -229,3 +229,13 @@ not produce that figure.
      - \-
      - \-
      - electrical_repair.rst
+   * - clean-6c09429
+     - 6c09429, fresh clone
+     - ``make signoff``; GDS, every check, SIGNOFF PASS; ``make handoff``
+     - +0.542
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 630,200
+     - clean_6c09429.rst

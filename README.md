@@ -11,94 +11,92 @@ coefficients, capture readout, clock-stop and reset requests. Five asynchronous 
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed and filled database of the release run (standard cells grey,
-SRAM macros pink, signal routing on met1 to met4): lane 0's two coefficient macros on the west,
-lane 1's on the east, the capture macros in the south row and the datapath in the centre band.
-runs/placed.png shows the same run after placement, with the channels between the capture
-macros and the macros above them kept free of logic.
+The layout above is the routed and filled database of the run of record, `clean-6c09429`
+(standard cells grey, SRAM macros pink, signal routing on met1 to met4): lane 0's two
+coefficient macros on the west, lane 1's on the east, the capture macros in the south row and
+the datapath in the centre band. runs/placed.png shows the release run after placement, with
+the channels between the capture macros and the macros above them kept free of logic; the
+placement of the run of record is built from the same stage inputs.
 
-**Status: release 1.0 is not signed off.** Release 1.0 is commit dba913a, built by the release
-run `release-dba913a` (runs/release_1_0.rst) from a fresh clone with an empty build folder, to
-GDS and through every sign-off check and own check. The verdict is SIGNOFF FAIL. Setup, hold,
-recovery and removal are met in both modes at every corner, DRC finds no violations, LVS
-passes, and every hand-off view reads back. Open, each in signoff/pending with its figure:
+**Status: the sign-off command passes; one target of the specification is missed.** The run of
+record is `clean-6c09429` (runs/clean_6c09429.rst): a fresh clone of commit 6c09429 with an
+empty build folder, built by `make signoff` to GDS and through every sign-off check and own
+check, then `make handoff`. The sign-off command's verdict is SIGNOFF PASS (29 checks passed,
+frozen, rebuilt, levels, faults and record not applicable). Setup, hold, recovery and removal
+are met in both modes at every corner, no pin is over slew or capacitance, no clock pin is over
+150 ps at tt, DRC finds no violations and LVS passes.
 
-- Slew and capacitance: 93 pins over 1.5 ns of slew at ss (worst 4.707 ns at a coefficient
-  macro's `din0[10]`) and 6 drivers over their capacitance limit (worst 620 fF against
-  353.4 fF). Antenna repair at global route left 4,110 diodes (up to 22 on one net, 257 nets
-  with 11), and nothing repaired slew or capacitance after it. The worst driver, a repair
-  buffer, carries 620 fF, and its slew passes through the next buffer to the macro pin.
-- The core_clk tree: 4.295 ns of insertion and 0.688 ns of skew at ss, against 3.5 and 0.6 ns
-  (from 4.776 and 1.098 ns in the closing run of the closure pass).
-- Clock pin slew at tt: 3 of 7,507 clock pins over 150 ps, worst 211 ps at
-  `u_stop_a.u_request_sync.stage1`.
+Open, in signoff/pending with its figure:
 
-Since release 1.0, slew and capacitance are repaired again after global route's antenna rounds,
-in a stage of its own, and dummy loads that the tree stage leaves far from their drivers are
-moved there (runs/electrical_repair.rst). Both were judged on the release run's global route
-database, routed again and read by `signoff run --only`, which is no sign-off: no pin was left
-over slew or capacitance, and the three clock pins fell from 211 to 163 ps at tt, still over
-150 ps. A clean run at 8cc0e33 stopped in global route (GRT-0232 in antenna
-repair) after a change to the tree stage that has since been taken back. No run of record has
-been made with these changes, so the figures below are still the release run's.
+- The core_clk tree, measured by the project's own clock skew and insertion check: 4.266 ns of
+  insertion and 0.657 ns of skew at ss, against 3.5 and 0.6 ns. The other four clocks pass.
+  The tree designs tried so far are recorded in runs/closure_pass.rst, runs/release_1_0.rst and
+  runs/electrical_repair.rst; none reached the targets.
+
+`signoff run signoff/heuchera_dpd.toml --release` has not been run on this run; with the
+core_clk row open, the design does not meet every target of the specification.
 
 ## Targets and results
 
-Figures are from the release run `release-dba913a` at commit dba913a unless a row says
+Figures are from the run of record `clean-6c09429` at commit 6c09429 unless a row says
 otherwise. Every figure that involves an SRAM rests on its typical-only timing and power views
 and is an estimate.
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, release-dba913a |
-| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 core cycles on the RTL, pass; passes on the final netlist too (gatesim, which does not report the cycle count) | bench test=clock_stop, release-dba913a |
-| Resets | each case of the specification | test=resets and test=reset_cases pass on the RTL and the final netlist; the cases covered only in part are listed in the interface's Reset tests section | release-dba913a |
-| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, release-dba913a |
-| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, release-dba913a |
-| Mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in runs/mutants.rst) | release-dba913a |
-| Coverage | 90% of lines and branches | pass | release-dba913a |
-| Gate-level bench | every run on the synthesised and final netlists | 20 of 20 | release-dba913a |
-| Cell count | about 37,000 placed | 74,613 placed cells, 63,964 synthesised (LANES 2, the nearest lane count); the plan's Cell area by unit section accounts for them | release-dba913a; `make size_by_unit`, 0175814 |
-| Setup at ss, both modes | met, with 5% OCV | +0.443 ns (func), +2.622 ns (scan_shift) | release-dba913a |
-| Hold at ff, both modes | met | +0.024 ns | release-dba913a |
-| Recovery at ss, removal at ff | met | recovery +6.242 ns (func), +4.133 ns (scan_shift); removal +0.313 ns | release-dba913a |
-| Slew, capacitance | Liberty's and 1.5 ns | 93 pins over slew (worst 4.707 ns), 6 over capacitance (worst 620 fF) at ss (missed) | release-dba913a; pending |
-| Clock skew and insertion delay at ss | core_clk 0.6 and 3.5 ns, others 0.5 and 3.0 ns | core_clk 0.688 and 4.295 ns (missed); daca 0.209 and 2.216, dacb 0.120 and 2.187, obs 0.075 and 1.928, ring 0.329 and 2.881 | flow/clock_skew.tcl, release-dba913a; pending |
-| Port register skew | 0.5 ns from the mean clock arrival | core_clk 0.366 ns, all 284 port registers within (met); every other clock met | release-dba913a |
-| Clock pin slew at tt | 150 ps | 3 of 7,507 pins over, worst 211 ps (missed) | release-dba913a; pending |
-| Utilization, outline | 45% at the floorplan, die at most 5 mm2, 1.18 to 1.22 | 46.62% placed, 4.968 mm2, 1.197 | floorplan rules and goals, release-dba913a |
-| Routing layers | signals met1 to met4, met5 power only | routed, 0 router violations, antenna clean | release-dba913a |
-| DRC, LVS | the kit's decks clean | DRC 0 violations (SRAMs as black boxes, density not checked), LVS pass | release-dba913a |
-| Static IR drop | 3% per rail | pass, with the grid fed at all 134 met5 strap ends (doc/integration.rst) | release-dba913a |
-| Idle power | at most 15% of full load (standard cells) | 9.518 mW idle, 106.67 mW full load, 8.92% (estimate) | flow/idle_power.sh, release-dba913a |
-| Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, release-dba913a |
-| No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, release-dba913a |
-| Hand-off views | each read back by the tool that uses it | every view passes (below) | `make handoff`, release-dba913a |
+| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, clean-6c09429 |
+| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 core cycles on the RTL and the same on the final netlist, pass | bench test=clock_stop and its gatesim run, clean-6c09429 |
+| Resets | each case of the specification | test=resets and test=reset_cases pass on the RTL and the final netlist; the cases covered only in part are listed in the interface's Reset tests section | clean-6c09429 |
+| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, clean-6c09429 |
+| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, clean-6c09429 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 96.7% and 100% (survivors listed in runs/mutants.rst) | clean-6c09429 |
+| Coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | clean-6c09429 |
+| Gate-level bench | every run on the synthesised and final netlists | 20 of 20 | clean-6c09429 |
+| Cell count | about 37,000 placed | 74,613 placed cells, 63,964 synthesised (LANES 2, the nearest lane count); the plan's Cell area by unit section accounts for them | floorplan rules, clean-6c09429; `make size_by_unit`, 0175814 |
+| Setup at ss, both modes | met, with 5% OCV | +0.542 ns (func), +2.826 ns (scan_shift) | clean-6c09429 |
+| Hold at ff, both modes | met | +0.023 ns | clean-6c09429 |
+| Recovery at ss, removal at ff | met | recovery +6.247 ns (func), +4.329 ns (scan_shift); removal +0.316 ns | clean-6c09429 |
+| Slew, capacitance | Liberty's and 1.5 ns | 0 pins over at every corner in both modes (worst slew 0.515 ns, worst capacitance 24.06 fF against 27.56 fF at ss) | clean-6c09429 |
+| Clock skew and insertion delay at ss | core_clk 0.6 and 3.5 ns, others 0.5 and 3.0 ns | core_clk 0.657 and 4.266 ns (missed); daca 0.202 and 2.216, dacb 0.078 and 2.140, obs 0.065 and 1.922, ring 0.334 and 2.882 | flow/clock_skew.tcl, clean-6c09429; pending |
+| Port register skew | 0.5 ns from the mean clock arrival | core_clk 0.358 ns, all 284 port registers within (met); every other clock met | clean-6c09429 |
+| Clock pin slew at tt | 150 ps | 0 of 7,507 pins over, worst 93.94 ps | clean-6c09429 |
+| Utilization, outline | 45% at the floorplan, die at most 5 mm2, 1.18 to 1.22 | 46.62% placed, 4.968 mm2, 1.197 | floorplan rules and goals, clean-6c09429 |
+| Routing layers | signals met1 to met4, met5 power only | routed, 0 router violations, antenna clean | clean-6c09429 |
+| DRC, LVS | the kit's decks clean | DRC 0 violations (SRAMs as black boxes, density not checked), LVS pass | clean-6c09429 |
+| Static IR drop | 3% per rail | 0.071% (VDD), 0.064% (VSS), with the grid fed at all 134 met5 strap ends (doc/integration.rst) | clean-6c09429 |
+| Idle power | at most 15% of full load (standard cells) | 9.495 mW idle, 106.76 mW full load, 8.89% (estimate) | flow/idle_power.sh, clean-6c09429 |
+| Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, clean-6c09429 |
+| No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, clean-6c09429 |
+| Hand-off views | each read back by the tool that uses it | every view passes (below) | `make handoff`, clean-6c09429 |
 
-## Release 1.0
+## Release 1.0 and the run of record
 
-Release 1.0 is commit dba913a. The release run cloned the project afresh into a folder beside
-the working checkout, with an empty build folder, and built it with `make signoff` as the
-commits up to dba913a landed. Synthesis through placement ran at f918680, the tree at 5774911
-and global route on at dba913a, and the inputs of each earlier stage are the same in content at
-dba913a, which is what decides whether a stage reruns. The commits after dba913a change only
-documents, run records and the pending list, and 03a1478 corrects a comment in the RTL. The sign-off command's verdict is SIGNOFF FAIL, so
-`signoff run signoff/heuchera_dpd.toml --release` does not pass, and release 1.0 is not signed
-off. Its open items are those listed under Status, each in signoff/pending with its figure.
+Release 1.0 is commit dba913a, built by the release run `release-dba913a`
+(runs/release_1_0.rst) from a fresh clone as the commits up to dba913a landed. Its sign-off
+verdict was SIGNOFF FAIL (slew, capacitance and clock pin slew, besides the core_clk tree), so
+release 1.0 is not signed off.
+
+The run of record since is `clean-6c09429` (runs/clean_6c09429.rst): a fresh clone of commit
+6c09429 with an empty build folder, built by one `make signoff` and one `make handoff` with no
+commit landing during the run. It adds, after global route, the dummy-load session and the
+repair stage (runs/electrical_repair.rst). The sign-off command passes it (SIGNOFF PASS), and
+the own core_clk check misses, as listed under Status. The commits after 6c09429 change only
+documents, run records, the pending list and the layout picture. No release has been marked at
+6c09429, since the core_clk tree is open.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration receives from the final database, in
 build/heuchera_dpd/handoff/, and reads each one back with the tool that will use it
-(build/heuchera_dpd/handoff/readback.txt). On the release run every view passed:
+(build/heuchera_dpd/handoff/readback.txt). On the run of record every view passed:
 
 | View | Read back by | Result |
 | --- | --- | --- |
-| heuchera_dpd.lef, abstract with the met5 straps as VDD and VSS pin shapes and antenna areas on every signal pin | OpenROAD, with the technology LEF, against final.odb | size and all 218 pins equal, gate area on all 127 inputs and diffusion area on all 89 outputs (antenna areas in a later run, below) |
-| heuchera_dpd.gds | KLayout, beside the LEF | one top cell, outline equal to the LEF's size |
-| heuchera_dpd_ss.lib, _tt.lib, _ff.lib, each written in a session with only its corner loaded, from constraints without set_driving_cell | OpenSTA | read, pins match the netlist, VDD and VSS as supply pins |
-| heuchera_dpd.v and heuchera_dpd_pwr.v (with supply pins) | OpenSTA | linked |
-| heuchera_dpd_ss.spef, _tt.spef, _ff.spef | OpenSTA with the netlist | every loaded net annotated |
+| heuchera_dpd.lef, abstract with the met5 straps as VDD and VSS pin shapes and antenna areas on every signal pin | OpenROAD, with the technology LEF, against final.odb | size and all 218 pins equal, gate area on all 127 inputs, diffusion area on all 89 outputs, partial metal area on 216 signal pins |
+| heuchera_dpd.gds | KLayout, beside the LEF | one top cell, outline equal to the LEF's size, met5 exactly the LEF's 71 supply pin shapes |
+| heuchera_dpd_ss.lib, _tt.lib, _ff.lib, each written in a session with only its corner loaded, from constraints without set_driving_cell | OpenSTA | read, 216 signal pins as the netlist, VDD and VSS as supply pins, insertion on all five clocks |
+| heuchera_dpd.v and heuchera_dpd_pwr.v (with supply pins) | OpenSTA | linked, 470,804 instances |
+| heuchera_dpd_ss.spef, _tt.spef, _ff.spef | OpenSTA with the netlist and the func SDC | every loaded net annotated; setup 0.542, 2.974 and 3.881 ns, hold 0.251, 0.087 and 0.023 ns |
 | heuchera_dpd_func.sdc, heuchera_dpd_scan_shift.sdc, with the measured clock insertion delays | OpenSTA with the netlist | five clocks, no unconstrained endpoint |
 
 Each signal pin of the abstract carries the antenna areas of its net inside the block, taken
@@ -109,14 +107,8 @@ from the cell masters in the final database (flow/handoff_antenna.py):
 - ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA by layer, from the net's routed shapes.
   Segments and via pads that overlap are counted twice, so these areas err high.
 
-No port net of the release database carries a diode, so inputs have a gate area only and
-outputs a diffusion area only.
-
-The release run wrote its abstract before these areas were added. The LEF rule and the LEF
-read-back have since been run on the release run's database (release-dba913a), and no other
-view was rebuilt. Every input carries a gate area of 0.126 to 1.485 um2 and every output a
-diffusion area of 0.891 um2. The read-back fails on an abstract whose antenna lines are taken
-out (tests/cases/handoff_antenna_missing.sh).
+The read-back fails on an abstract whose antenna lines are taken out
+(tests/cases/handoff_antenna_missing.sh).
 
 Not read back: the LEF and the models have not been used in a chip-level route, antenna check
 or timing run, the models' arcs were not compared with flat timing, and there is no scan_shift
@@ -152,18 +144,19 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
   beside it. dba913a changes only the global route script, which CI does not run.
 - Sign-off: `make signoff` builds the layout to GDS, runs `signoff run signoff/heuchera_dpd.toml`
   and the own checks beside it (floorplan rules, scan shift simulation, four-state simulation,
-  clock skew and insertion, idle power) and prints one line for each. It takes about two hours
-  to GDS on 8 threads and another hour for the checks. `ECO=1` adds the timing ECO on the
+  clock skew and insertion, idle power) and prints one line for each. On the run of record it took
+  2 h 20 min to GDS on 8 threads and another 50 minutes for the checks. `ECO=1` adds the timing ECO on the
   routed database, which stopped in detailed routing on the closing run's layout
-  (runs/closure_pass.rst) and was not tried on the release run's. The sign-off command compares the specification's limits with the
+  (runs/closure_pass.rst) and was not tried on later layouts. The sign-off command compares the specification's limits with the
   locked copy only where that copy can be found, and reports `lock` as N/A in a clone
   elsewhere. The release run's clone sat beside the working checkout, and lock passed there.
-- Hand-off views: `make handoff` (see Hand-off views), about 17 minutes on 4 threads.
+- Hand-off views: `make handoff` (see Hand-off views), 17 minutes on the run of record.
 - Reports: `make reset_report` tabulates each domain's reset tree on the final views (pins,
   levels, tree delay, recovery and removal, by mode and corner). `make size_by_unit` gives
   cells and area by unit from synthesis.
 - Flow stages: `make synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco
-  final gds`, each writing a checkpoint under `build/heuchera_dpd/`. A stage reruns when the
+  final gds`, each writing a checkpoint under `build/heuchera_dpd/` (global_route_repair runs the
+  dummy-load session, flow/dummy_loads.tcl, and then the repair session). A stage reruns when the
   content of its inputs changes. `LANES=3 make ...` builds another lane count.
 - The filter-bank figures: `python3 model/filterbank_figures.py`.
 
