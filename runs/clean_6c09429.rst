@@ -25,7 +25,10 @@ Verdict
 
 ``SIGNOFF PASS heuchera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record``. The own checks: floorplan rules, scan shift, four-state and idle power pass, and
-clock skew and insertion fails on core_clk only. ``signoff run --release`` was not run.
+clock skew and insertion fails on core_clk only. ``signoff run --release``, run afterwards in
+the same clone on the same build folder, gave ``SIGNOFF PASS heuchera_dpd: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with record comparing 23 figures with
+runs/signoff.csv.
 
 Figures
 -------

@@ -33,8 +33,10 @@ Open, in signoff/pending with its figure:
   The tree designs tried so far are recorded in runs/closure_pass.rst, runs/release_1_0.rst and
   runs/electrical_repair.rst; none reached the targets.
 
-`signoff run signoff/heuchera_dpd.toml --release` has not been run on this run; with the
-core_clk row open, the design does not meet every target of the specification.
+`signoff run signoff/heuchera_dpd.toml --release`, run afterwards in the same clone on the run
+of record's build, also gives SIGNOFF PASS (30 checks, the recorded figures compared). The
+core_clk row is the project's own and is not one of the sign-off command's checks, so with it
+open the design does not meet every target of the specification.
 
 ## Targets and results
 
@@ -82,7 +84,7 @@ commit landing during the run. It adds, after global route, the dummy-load sessi
 repair stage (runs/electrical_repair.rst). The sign-off command passes it (SIGNOFF PASS), and
 the own core_clk check misses, as listed under Status. The commits after 6c09429 change only
 documents, run records, the pending list and the layout picture. No release has been marked at
-6c09429, since the core_clk tree is open.
+6c09429, since the core_clk tree is open, although `--release` passes on it.
 
 ## Hand-off views
 
