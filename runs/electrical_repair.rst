@@ -232,3 +232,5 @@ Open
   repeater-to-repeater nets of 250 to 1,000 um, and a rerouting of 2,100 nets may fail
   (above).
 - The core_clk tree (4.266 ns and 0.657 ns on clean-6c09429).
+- The dummy-load session stops if a diode name between ANTENNA_1 and the count is missing after
+  renaming. That guard has not been seen to fail on a bad database.
