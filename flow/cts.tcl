@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/dead_cells.tcl
+source flow/core_clock_tree.tcl
 load_corners $build/placed.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -32,13 +33,15 @@ foreach clock {core_clk daca_clk dacb_clk obs_clk ring_clk} {
 }
 
 # ROOT GATES
-# Each root clock gate is moved next to its clock pin before the tree is built, so that a stopped
-# clock idles its whole branch and the gated branches share only the pin's stub.
+# Each root clock gate of daca_clk, dacb_clk and obs_clk is moved next to its clock pin before the
+# tree is built, so that a stopped clock idles its whole branch and the gated branches share only
+# the pin's stub. core_clk's gates sit at the end of its trunk (flow/core_clock_tree.tcl).
 foreach inst [$block getInsts] {
   if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {![dict exists $buffered $net]} { error "root gate [$inst getName] is not on a clock port buffer" }
   set clock [dict get $buffered $net]
+  if {$clock eq "core_clk"} continue
   lassign [beside_pin [$block findBTerm $clock]] x y
   $inst setLocation $x $y
   puts "cts: root gate [$inst getName] moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) beside $clock"
@@ -48,14 +51,56 @@ foreach inst [$block getInsts] {
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [[[$inst findITerm GCLK] getNet] getName] \
     -buffer_name [$inst getName]_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+build_core_tree
 detailed_placement
 
 # CLOCK TREES
-# All five clocks in one run, with the non-default rule on the trunks
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+# The other four clocks, with the non-default rule on the trunks. The builder is given their
+# port buffers' nets and the nets after their gate buffers, and so leaves core_clk alone.
+set builder_clocks {daca_clk dacb_clk obs_clk ring_clk}
+set builder_nets {}
+foreach clock $builder_clocks {
+  set net [[[ct_port_buffer $clock] findITerm X] getNet]
+  lappend builder_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    set loads [lmap load $loads {expr {[$load getIoType] eq "INPUT" ? $load : [continue]}}]
+    if {[llength $loads] != 1} { error "root gate [$inst getName] drives [llength $loads] loads, not its buffer alone" }
+    lappend builder_nets [[[[[lindex $loads 0] getInst] findITerm X] getNet] getName]
+  }
+}
+puts "cts: tree builder nets $builder_nets"
+
+# Given its nets by name, the builder moves the buffer that drives each of them to the centre of
+# its sinks, so the port buffers, root gates and gate buffers of these clocks are held in place.
+set held {}
+foreach name $builder_nets {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  foreach inst [list $driver {*}[lmap iterm [[[$driver findITerm A] getNet] getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}}]] {
+    if {[dict exists $held [$inst getName]]} continue
+    dict set held [$inst getName] [$inst getLocation]
+    $inst setPlacementStatus FIRM
+  }
+}
+clock_tree_synthesis -clk_nets $builder_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -balance_levels -apply_ndr root_only -repair_clock_nets
+dict for {name location} $held {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} { error "cts: the tree builder moved $name" }
+  $inst setPlacementStatus PLACED
+}
+
+# core_clk's trunk and the nets of its G buffers take the builder's non-default rule (it makes
+# one for each of its root nets, all alike)
+set rules [$block getNonDefaultRules]
+if {[llength $rules] == 0} { error "cts: no non-default rule after the tree builder" }
+set ndr_nets [core_tree_root_nets]
+foreach net $ndr_nets { $net setNonDefaultRule [lindex $rules 0] }
+puts "cts: non-default rule [[lindex $rules 0] getName] on [llength $ndr_nets] core_clk nets"
 
 # DELAY BUFFERS
 # The builder's delay chains are timed before the leaf passes below and overshot by up to 1.1 ns
@@ -381,13 +426,13 @@ proc fork_below {net} {
 # Gate forks first, since the port forks see the gated branches through them
 set gate_forks {}
 foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  if {![string match *sdlclkp* [[$inst getMaster] getName]] || [$inst getName] in $core_tree_gates} continue
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$load getIoType] eq "INPUT"} { lappend gate_forks [fork_below [[[$load getInst] getFirstOutput] getNet]] }
   }
 }
 set port_forks {}
-foreach clock {core_clk daca_clk dacb_clk obs_clk ring_clk} {
+foreach clock $builder_clocks {
   set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
   lappend port_forks [fork_below [[[[lindex $loads 0] getInst] getFirstOutput] getNet]]
 }
@@ -401,6 +446,11 @@ foreach forks [list $gate_forks $port_forks] {
 }
 puts "cts: $balance_stages balancing stages added"
 detailed_placement
+
+# CORE_CLK TRIM AND DEPTH
+trim_core_tree 0.05
+detailed_placement
+check_core_tree_depth
 
 # TIMING ON BUILT TREES
 read_built_sdc func
@@ -429,5 +479,6 @@ report_worst_slack -min
 set clashes [lmap net [$block getNets] {expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}}]
 if {[llength $clashes]} { error "[llength $clashes] nets share a name with an instance: [lrange $clashes 0 4]" }
 
+check_core_tree_depth
 global_connect
 write_db $build/cts.odb
