@@ -7,7 +7,9 @@ R1 to R8 were raised against the first plan and S1 to S4 against the plan
 with those fixes in. T1 and T2 were found by the project's own checks on the
 first routed layout, U1 to U9 by reading that layout and its sign-off run, and
 V1 to V7 by reading the closing run of the closure pass and the release run,
-and V8 to V10 by reading the release database and the runs after it.
+and V8 to V10 by reading the release database and the runs after it. W1 and W2
+were found by reading core_clk's latest path on the tree stage's database of
+clean-6c09429, and W3 by reading the slews of the tree that replaced it.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -347,4 +349,42 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        (runs/electrical_repair.rst).
      - global route log
      - open
-
+   * - W1
+     - core_clk's latest path spends 2.35 ns between the gate buffer and the
+       leaf buffers against the plan's 1.10 ns (a fanout-1 stage and four
+       H-tree levels), and the ungated branch carries 1.64 ns of delay
+       padding: 4.266 ns of insertion and 0.657 ns of skew at ss, against
+       3.5 and 0.6 ns.
+     - high
+     - The tree builder no longer builds core_clk. ``flow/core_clock_tree.tcl``
+       designs its tree from the sinks' placement: one trunk to the centre of
+       the sinks, the root gates and an ungated stage at its end, and the same
+       four levels below each, so every sink is six cells from the pin (the
+       tree stage stops otherwise). Early parts are trimmed with smaller
+       buffers in place of delay chains.
+     - flow/clock_skew.tcl at the tree stage and on the final layout
+     - clean-49647e3: 3.250 ns of insertion and 0.511 ns of skew at ss on the
+       extracted layout (3.228 and 0.440 ns on the tree stage's estimate),
+       fixed
+   * - W2
+     - One ``clkbuf_16`` drives 800 fF to the four coefficient macros'
+       ``clk0`` pins, about 1.2 ns of slew at ss, and the next stage takes
+       0.9 to 1.0 ns on that slew.
+     - medium
+     - Each macro clock pin has a leaf buffer of its own beside it, at the
+       depth of its branch's registers.
+     - flow/clock_skew.tcl; sign-off clock pin slew at tt
+     - clean-49647e3: each ``clk0`` pin on its own leaf buffer, 0 of 7,507
+       clock pins over 150 ps at tt (worst 119.58 ps), fixed
+   * - W3
+     - The designed core_clk tree keeps its leaf nets within the flow's
+       clock-path slew limit of 0.22 ns at ss, but 207 of its G, L1 and L2
+       nets are over it, up to 0.73 ns on the tree stage's placement
+       estimate (clean-49647e3). The worst are on buffers that the trim made
+       smaller to slow early parts.
+     - medium
+     - Not fixed. It would need about 125 fF a stage, a fifth level, more
+       buffers a level and a trim that does not work by slew.
+     - slew at every load pin of the tree's nets at ss, read on the tree
+       stage's database; no check of the flow
+     - open

@@ -9,8 +9,8 @@ straps. The ports, registers and their rules are in the Heuchera-DPD
 interface, the floorplan and clocking are derived in the Heuchera-DPD plan,
 and firmware follows the Heuchera-DPD reset and clock-stop sequence.
 
-Measured figures below name the run that made them. clean-6c09429 is the run
-of record, a fresh clone built to GDS at 6c09429, which the sign-off command
+Measured figures below name the run that made them. clean-49647e3 is the run
+of record, a fresh clone built to GDS at 49647e3, which the sign-off command
 passes; release-dba913a is the run of release 1.0, built at dba913a. Every
 figure that passes through an SRAM is an estimate (see SRAM views).
 
@@ -19,37 +19,37 @@ Clocks
 
 Every clock enters on its own pin and is asynchronous to every other one in
 both modes, so the chip must not balance them against each other. The block
-gates its own clocks near their pins (four gates on core_clk, one stop gate
-each on daca_clk, dacb_clk and obs_clk), so each pin is fed from a
-free-running source.
+gates its own clocks: core_clk's four gates sit at the end of its trunk in the
+centre band, and the stop gates of daca_clk, dacb_clk and obs_clk beside their
+pins. Each pin is fed from a free-running source.
 
 ===========  =====  ========  ================================  ============  ===============
-Clock        Pin    Freq.     Source                            Target at ss  clean-6c09429  
+Clock        Pin    Freq.     Source                            Target at ss  clean-49647e3
                                                                 (ns)          at ss (ns)
 ===========  =====  ========  ================================  ============  ===============
-core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     4.266 / 0.657
-daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.216 / 0.202
-dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     2.140 / 0.078
-obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.922 / 0.065
-ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.882 / 0.334
+core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     3.250 / 0.511
+daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.099 / 0.222
+dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     1.966 / 0.139
+obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.944 / 0.083
+ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.915 / 0.295
 ===========  =====  ========  ================================  ============  ===============
 
-Each pair is the insertion delay to the latest sink and the skew. core_clk
-misses both targets, which stand on the pending list. The hand-off SDC of
+Each pair is the insertion delay to the latest sink and the skew. Every clock
+meets both targets. The hand-off SDC of
 each mode states, for every clock and corner, the measured arrival at the
 earliest sink, at the mean of the port registers and at the latest sink
-(below, func mode, clean-6c09429). Port budgets count from that mean, so the
+(below, func mode, clean-49647e3). Port budgets count from that mean, so the
 chip must clock the register at its end of each port path against the arrival
 at the block's clock pin plus that mean.
 
 ==========  =======================  =======================  =======================
 Clock       ss_100C_1v60 (ns)        tt_025C_1v80 (ns)        ff_n40C_1v95 (ns)
 ==========  =======================  =======================  =======================
-core_clk    3.265 / 3.822 / 4.266    1.831 / 2.135 / 2.391    1.228 / 1.420 / 1.587
-daca_clk    1.822 / 2.027 / 2.216    1.024 / 1.130 / 1.224    0.681 / 0.754 / 0.817
-dacb_clk    1.866 / 2.003 / 2.140    1.027 / 1.115 / 1.205    0.677 / 0.738 / 0.802
-obs_clk     1.681 / 1.806 / 1.922    0.932 / 1.010 / 1.088    0.626 / 0.683 / 0.740
-ring_clk    2.305 / 2.653 / 2.882    1.327 / 1.508 / 1.638    0.886 / 1.004 / 1.089
+core_clk    2.478 / 2.896 / 3.250    1.347 / 1.577 / 1.763    0.887 / 1.032 / 1.145
+daca_clk    1.698 / 1.902 / 2.099    0.951 / 1.060 / 1.160    0.635 / 0.710 / 0.778
+dacb_clk    1.654 / 1.808 / 1.966    0.923 / 1.005 / 1.084    0.614 / 0.668 / 0.721
+obs_clk     1.684 / 1.816 / 1.944    0.933 / 1.015 / 1.099    0.626 / 0.686 / 0.748
+ring_clk    2.371 / 2.690 / 2.915    1.365 / 1.531 / 1.659    0.912 / 1.017 / 1.101
 ==========  =======================  =======================  =======================
 
 Each entry is the earliest sink, the mean arrival from which the port budgets
@@ -85,7 +85,7 @@ north   ``ring_*``, ``ring_clk``, ``core_clk``,     met2   ring_clk   25 ns each
 The band and DAC pins lie within the centre band of the west and east edges,
 and the observation pins under the capture macros. Each DAC output is
 launched on its own band clock, so the DAC samples it on that clock. On
-clean-6c09429 every port register lies within 0.358 ns of its clock's mean
+clean-49647e3 every port register lies within 0.246 ns of its clock's mean
 arrival (core_clk at ss), inside the 0.5 ns bar.
 
 Power-on reset

@@ -838,36 +838,81 @@ both ends of the centre band are about 2.0 mm from that pin (Manhattan), and
 the ``clk0`` pin of lane 0's south macro, on the coefficient-write branch,
 about 2.6 mm. At ``LANES = 3`` the pin moves to the gap between lanes 1 and 2,
 and the far sinks at the west grow to 2.8 mm (input buffers) and 3.5 mm
-(``clk0``). Each clock port has a strong buffer beside its pin, the root gates sit
-beside that buffer, and a strong buffer after each gate drives the wire to its
-branch. The trunks use a non-default rule. The first whole run gave 4.11 ns of
-insertion and 0.79 ns of skew on core_clk at ss, so the 3.5 ns and 0.6 ns
-targets are still open.
+(``clk0``). Each clock port has a strong buffer beside its pin. The trunks use a
+non-default rule. The first whole run gave 4.11 ns of insertion and 0.79 ns of
+skew on core_clk at ss, and the tree builder's trees that followed stayed above
+the 3.5 ns and 0.6 ns targets (4.266 and 0.657 ns in clean-6c09429).
 
-The insertion budget of core_clk at ss is split by stage as below. It leaves
-0.55 ns of the 3.5 ns target for the difference between the gated branches and
-for the macro ``clk`` pins, which sit at the far ends of the rows.
+core_clk's tree is therefore designed by the flow from the sinks' placement
+(``flow/core_clock_tree.tcl``), and the tree builder builds only the other four
+clocks:
 
-=============================================  ===========
-Stage                                          Budget (ns)
-=============================================  ===========
-Port buffer (``buf_16`` beside the pin)        0.45
-Trunk from the pin to the centre band          0.55
-Root gate and the buffer after it              0.40
-Tree levels down to the leaf buffers           1.10
-Leaf buffer and leaf wires                     0.45
-Total                                          2.95
-=============================================  ===========
+* One trunk runs from the port buffer down the gap between the north macros to
+  the centre of all core_clk sinks, 936 um at ``LANES = 2``, under the
+  non-default rule. Its load (about 190 fF) needs no repeater.
+* The four root gates sit side by side at the trunk's end, each at the root of
+  its branch, so a closed gate stops its whole branch. The ungated branch
+  leaves the same point through one ``clkbuf`` in place of a gate.
+* Below each gate, or that stage, every branch has the same four levels: G
+  buffers beside the gate, each driving one part of the branch (three L1
+  buffers each at most); L1 buffers (four L2 buffers each); L2 buffers (four
+  leaf buffers each); and leaf buffers, each at the centre of at most 20 sinks
+  within 160 um of half perimeter. A macro clock pin has a leaf buffer of its
+  own beside it. Every sink is six cells from the pin, and the tree stage stops
+  if one is not.
+* Groups are formed by cutting a set of points in two along the longer side of
+  its box, at equal counts per group, unless a cut elsewhere shortens the two
+  parts' boxes by a fifth or more, which splits off far sinks such as the
+  coefficient macros' ``clk0`` pins. Every node drives two children or more.
+* An L1 buffer sits two thirds of the way from the centre of its children to
+  the trunk end, and an L2 buffer a third of the way, so that a far part's wire
+  is shared out between the levels.
+* The branches are not padded with delay chains. Each branch, then each L1 and
+  L2 part, whose latest sink is more than 0.05 ns ahead of the latest of all
+  gets a smaller ``clkbuf`` one size at a time, timed on the placement
+  estimate, as long as its latest sink stays behind the latest of all.
 
-The closing run of the closure pass reached 4.776 ns, because the tree builder padded the
-ungated control branch with a chain of ``clkbuf_16`` delay buffers timed before the leaf passes,
-and put two stages between the port buffer and the root gates beside it. The flow now removes
-both and balances each trunk fork on the latest sink of its branches once the tree is complete.
-The release run reached 4.295 ns of insertion and 0.688 ns of skew, with the latest sinks in
-band B's FIFO storage and the earliest at the core reset synchroniser on the ungated branch, so
-both targets are still open. The run of record, clean-6c09429, which moves the tree's far
-dummy loads beside their drivers after global route, reached 4.266 ns and 0.657 ns. The balance
-is timed on the placement estimate, and the extracted tree does not follow it exactly.
+The budget below is the latest path at ss, with the SDC's derates, on the
+placement estimate of the tree stage's database, for the last builder tree
+(clean-6c09429) and the designed tree (clean-49647e3).
+
+=============================================  =============  =============
+Stage (latest sink, ss, placement estimate)    clean-6c09429  clean-49647e3
+=============================================  =============  =============
+Outside driver to the pin                      0.12           0.12
+Port buffer (``buf_16``) and trunk             0.44           0.38
+Root gate (``sdlclkp_4``)                      0.48           0.60
+Gate buffer                                    0.37           \-
+Levels between the gate and the leaf buffers   2.35 (five)    1.62 (three)
+Leaf buffer and leaf wires                     0.57           0.51
+Total                                          4.33           3.23
+=============================================  =============  =============
+
+The designed tree's three levels on that path are a G buffer trimmed to
+``clkbuf_4`` (0.49 ns), an L1 ``clkbuf_16`` (0.50 ns) and an L2 buffer trimmed
+to ``clkbuf_8`` (0.63 ns). The root gate is slower than before, since its
+clock input now comes down the 936 um trunk with 0.30 ns of slew. On the same estimate the
+project's clock check reads 3.228 ns of insertion and 0.440 ns of skew on the
+tree stage's database of clean-49647e3.
+
+The levels are set by fanout and by the wire that the far parts need, not by
+the flow's clock-path slew limit of 0.22 ns at ss (``flow/corners.tcl``). The
+leaf nets keep within it, so every register and macro clock pin does, but 207
+of the tree's G, L1 and L2 nets do not, up to 0.73 ns on the tree stage's
+estimate, and the worst of them are on buffers that the trim made smaller.
+Meeting 0.22 ns on every net would need about 125 fF a stage, a fifth level and
+more buffers a level, and a trim that does not work by slew; this is open
+(design review, W3).
+
+The skew budget is 0.6 ns. The trim leaves 0.44 ns on the placement estimate:
+it only slows parts down, to within 0.05 ns of the latest sink, and does not
+trim below the L2 buffers, so the spread among a part's leaves stays. On the
+routed and extracted layout of clean-49647e3 the project's clock check reads
+3.250 ns of insertion and 0.511 ns of skew at ss, against 3.228 and 0.440 ns on
+the tree stage's estimate: routing added 0.02 ns to the latest sink and 0.07 ns
+to the skew, and leaves 0.25 ns of the insertion target and 0.09 ns of the skew
+target. The latest sink is in band A's FIFO storage and the earliest in lane
+0's port 0 data registers.
 
 Power grid and IR budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

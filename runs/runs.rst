@@ -239,3 +239,13 @@ not produce that figure.
      - 0
      - 630,200
      - clean_6c09429.rst
+   * - clean-49647e3
+     - 49647e3, fresh clone
+     - ``make signoff``; GDS, every check, SIGNOFF PASS, core_clk tree met; ``make handoff``
+     - +0.417
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 611,375
+     - clean_49647e3.rst

@@ -6,17 +6,17 @@ heuchera_dpd,bench_idle_from_ns,53883
 heuchera_dpd,bench_idle_to_ns,62949
 heuchera_dpd,bench_workload_from_ns,1.3958e+06
 heuchera_dpd,bench_workload_to_ns,1.41802e+06
-heuchera_dpd,cell_area_um2,630203
+heuchera_dpd,cell_area_um2,611375
 heuchera_dpd,core_area_um2,4.87397e+06
 heuchera_dpd,die_area_um2,4.96783e+06
 heuchera_dpd,die_aspect_ratio,1.19692
-heuchera_dpd,excepted_endpoints,5978
+heuchera_dpd,excepted_endpoints,5962
 heuchera_dpd,exceptions,56
-heuchera_dpd,hold_slack_ns,0.023374
+heuchera_dpd,hold_slack_ns,0.039645
 heuchera_dpd,max_delays_ns,10
 heuchera_dpd,period_ns,11.111
-heuchera_dpd,power_mw,34.337
-heuchera_dpd,setup_slack_ns,0.541673
+heuchera_dpd,power_mw,33.2964
+heuchera_dpd,setup_slack_ns,0.417181
 heuchera_dpd,synth_cells,63964
-heuchera_dpd,timed_endpoints,35970
-heuchera_dpd,wire_length_um,3.05076e+06
+heuchera_dpd,timed_endpoints,35962
+heuchera_dpd,wire_length_um,3.03488e+06

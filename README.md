@@ -11,86 +11,88 @@ coefficients, capture readout, clock-stop and reset requests. Five asynchronous 
 
 ![Routed layout](runs/routed.png)
 
-The layout above is the routed and filled database of the run of record, `clean-6c09429`
+The layout above is the routed and filled database of the run of record, `clean-49647e3`
 (standard cells grey, SRAM macros pink, signal routing on met1 to met4): lane 0's two
 coefficient macros on the west, lane 1's on the east, the capture macros in the south row and
 the datapath in the centre band. runs/placed.png shows the release run after placement, with
 the channels between the capture macros and the macros above them kept free of logic; the
 placement of the run of record is built from the same stage inputs.
 
-**Status: the sign-off command passes; one target of the specification is missed.** The run of
-record is `clean-6c09429` (runs/clean_6c09429.rst): a fresh clone of commit 6c09429 with an
-empty build folder, built by `make signoff` to GDS and through every sign-off check and own
+**Status: the sign-off command passes, and every target of the specification is met.** The
+run of record is `clean-49647e3` (runs/clean_49647e3.rst): a fresh clone of commit 49647e3 with
+an empty build folder, built by `make signoff` to GDS and through every sign-off check and own
 check, then `make handoff`. The sign-off command's verdict is SIGNOFF PASS (29 checks passed,
 frozen, rebuilt, levels, faults and record not applicable). Setup, hold, recovery and removal
 are met in both modes at every corner, no pin is over slew or capacitance, no clock pin is over
-150 ps at tt, DRC finds no violations and LVS passes.
+150 ps at tt, DRC finds no violations and LVS passes. Every own check passes, the core_clk tree
+included: core_clk's tree is now designed by the flow from the sinks' placement
+(flow/core_clock_tree.tcl), and the project's clock check reads 3.250 ns of insertion and
+0.511 ns of skew at ss against 3.5 and 0.6 ns. signoff/pending is empty.
 
-Open, in signoff/pending with its figure:
-
-- The core_clk tree, measured by the project's own clock skew and insertion check: 4.266 ns of
-  insertion and 0.657 ns of skew at ss, against 3.5 and 0.6 ns. The other four clocks pass.
-  The tree designs tried so far are recorded in runs/closure_pass.rst, runs/release_1_0.rst and
-  runs/electrical_repair.rst; none reached the targets.
-
-`signoff run signoff/heuchera_dpd.toml --release`, run afterwards in the same clone on the run
-of record's build, also gives SIGNOFF PASS (30 checks, the recorded figures compared). The
-core_clk row is the project's own and is not one of the sign-off command's checks, so with it
-open the design does not meet every target of the specification.
+Still open, as findings in doc/design_review.rst: 207 of the designed tree's inner nets are
+over the flow's own 0.22 ns clock-path slew limit at ss (W3; every clock pin is within the
+sign-off limit), and global route's antenna repair is marginal (V10). Release 1.1 is not marked
+yet (below).
 
 ## Targets and results
 
-Figures are from the run of record `clean-6c09429` at commit 6c09429 unless a row says
+Figures are from the run of record `clean-49647e3` at commit 49647e3 unless a row says
 otherwise. Every figure that involves an SRAM rests on its typical-only timing and power views
 and is an estimate.
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, clean-6c09429 |
-| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 core cycles on the RTL and the same on the final netlist, pass | bench test=clock_stop and its gatesim run, clean-6c09429 |
-| Resets | each case of the specification | test=resets and test=reset_cases pass on the RTL and the final netlist; the cases covered only in part are listed in the interface's Reset tests section | clean-6c09429 |
-| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, clean-6c09429 |
-| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, clean-6c09429 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 96.7% and 100% (survivors listed in runs/mutants.rst) | clean-6c09429 |
-| Coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | clean-6c09429 |
-| Gate-level bench | every run on the synthesised and final netlists | 20 of 20 | clean-6c09429 |
-| Cell count | about 37,000 placed | 74,613 placed cells, 63,964 synthesised (LANES 2, the nearest lane count); the plan's Cell area by unit section accounts for them | floorplan rules, clean-6c09429; `make size_by_unit`, 0175814 |
-| Setup at ss, both modes | met, with 5% OCV | +0.542 ns (func), +2.826 ns (scan_shift) | clean-6c09429 |
-| Hold at ff, both modes | met | +0.023 ns | clean-6c09429 |
-| Recovery at ss, removal at ff | met | recovery +6.247 ns (func), +4.329 ns (scan_shift); removal +0.316 ns | clean-6c09429 |
-| Slew, capacitance | Liberty's and 1.5 ns | 0 pins over at every corner in both modes (worst slew 0.515 ns, worst capacitance 24.06 fF against 27.56 fF at ss) | clean-6c09429 |
-| Clock skew and insertion delay at ss | core_clk 0.6 and 3.5 ns, others 0.5 and 3.0 ns | core_clk 0.657 and 4.266 ns (missed); daca 0.202 and 2.216, dacb 0.078 and 2.140, obs 0.065 and 1.922, ring 0.334 and 2.882 | flow/clock_skew.tcl, clean-6c09429; pending |
-| Port register skew | 0.5 ns from the mean clock arrival | core_clk 0.358 ns, all 284 port registers within (met); every other clock met | clean-6c09429 |
-| Clock pin slew at tt | 150 ps | 0 of 7,507 pins over, worst 93.94 ps | clean-6c09429 |
-| Utilization, outline | 45% at the floorplan, die at most 5 mm2, 1.18 to 1.22 | 46.62% placed, 4.968 mm2, 1.197 | floorplan rules and goals, clean-6c09429 |
-| Routing layers | signals met1 to met4, met5 power only | routed, 0 router violations, antenna clean | clean-6c09429 |
-| DRC, LVS | the kit's decks clean | DRC 0 violations (SRAMs as black boxes, density not checked), LVS pass | clean-6c09429 |
-| Static IR drop | 3% per rail | 0.071% (VDD), 0.064% (VSS), with the grid fed at all 134 met5 strap ends (doc/integration.rst) | clean-6c09429 |
-| Idle power | at most 15% of full load (standard cells) | 9.495 mW idle, 106.76 mW full load, 8.89% (estimate) | flow/idle_power.sh, clean-6c09429 |
-| Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, clean-6c09429 |
-| No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, clean-6c09429 |
-| Hand-off views | each read back by the tool that uses it | every view passes (below) | `make handoff`, clean-6c09429 |
+| Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, clean-49647e3 |
+| Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 37,344 core cycles on the RTL and the same on the final netlist, pass | bench test=clock_stop and its gatesim run, clean-49647e3 |
+| Resets | each case of the specification | test=resets and test=reset_cases pass on the RTL and the final netlist; the cases covered only in part are listed in the interface's Reset tests section | clean-49647e3 |
+| Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, clean-49647e3 |
+| Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.73 dB | bench test=identity, clean-49647e3 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 96.7% and 100% (survivors listed in runs/mutants.rst) | clean-49647e3 |
+| Coverage | 90% of lines and branches | 99.46% of lines, 98.40% of branches | clean-49647e3 |
+| Gate-level bench | every run on the synthesised and final netlists | 20 of 20 | clean-49647e3 |
+| Cell count | about 37,000 placed | 74,613 placed cells before the tree (80,057 in the final layout), 63,964 synthesised (LANES 2, the nearest lane count); the plan's Cell area by unit section accounts for them | floorplan rules and sign-off, clean-49647e3; `make size_by_unit`, 0175814 |
+| Setup at ss, both modes | met, with 5% OCV | +0.417 ns (func), +3.215 ns (scan_shift) | clean-49647e3 |
+| Hold at ff, both modes | met | +0.040 ns | clean-49647e3 |
+| Recovery at ss, removal at ff | met | recovery +6.344 ns (func), +4.573 ns (scan_shift); removal +0.326 ns | clean-49647e3 |
+| Slew, capacitance | Liberty's and 1.5 ns | 0 pins over at every corner in both modes (worst slew 0.532 ns at ss) | clean-49647e3 |
+| Clock skew and insertion delay at ss | core_clk 0.6 and 3.5 ns, others 0.5 and 3.0 ns | core_clk 0.511 and 3.250 ns; daca 0.222 and 2.099, dacb 0.139 and 1.966, obs 0.083 and 1.944, ring 0.295 and 2.915 (all met) | flow/clock_skew.tcl, clean-49647e3 |
+| Port register skew | 0.5 ns from the mean clock arrival | core_clk 0.246 ns, all 284 port registers within (met); every other clock met | clean-49647e3 |
+| Clock pin slew at tt | 150 ps | 0 of 7,507 pins over, worst 119.58 ps | clean-49647e3 |
+| Utilization, outline | 45% at the floorplan, die at most 5 mm2, 1.18 to 1.22 | 46.62% placed before the tree, 48.68% in the final layout, 4.968 mm2, 1.197 | floorplan rules and sign-off, clean-49647e3 |
+| Routing layers | signals met1 to met4, met5 power only | routed, 0 router violations, antenna clean | clean-49647e3 |
+| DRC, LVS | the kit's decks clean | DRC 0 violations (SRAMs as black boxes, density not checked), LVS pass | clean-49647e3 |
+| Static IR drop | 3% per rail | 0.071% (VDD), 0.063% (VSS), with the grid fed at all 134 met5 strap ends (doc/integration.rst) | clean-49647e3 |
+| Idle power | at most 15% of full load (standard cells) | 8.748 mW idle, 94.98 mW full load, 9.21% (estimate) | flow/idle_power.sh, clean-49647e3 |
+| Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, clean-49647e3 |
+| No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, clean-49647e3 |
+| Hand-off views | each read back by the tool that uses it | every view passed on clean-6c09429 (below); the `make handoff` of clean-49647e3 was still running when this was written | `make handoff`, clean-6c09429 |
 
-## Release 1.0 and the run of record
+## Releases and the run of record
 
 Release 1.0 is commit dba913a, built by the release run `release-dba913a`
 (runs/release_1_0.rst) from a fresh clone as the commits up to dba913a landed. Its sign-off
 verdict was SIGNOFF FAIL (slew, capacitance and clock pin slew, besides the core_clk tree), so
 release 1.0 is not signed off.
 
-The run of record since is `clean-6c09429` (runs/clean_6c09429.rst): a fresh clone of commit
-6c09429 with an empty build folder, built by one `make signoff` and one `make handoff` with no
-commit landing during the run. It adds, after global route, the dummy-load session and the
-repair stage (runs/electrical_repair.rst). The sign-off command passes it (SIGNOFF PASS), and
-the own core_clk check misses, as listed under Status. The commits after 6c09429 change only
-documents, run records, the pending list and the layout picture. No release has been marked at
-6c09429, since the core_clk tree is open, although `--release` passes on it.
+`clean-6c09429` (runs/clean_6c09429.rst) then passed the sign-off command, with the own
+core_clk check missed, and `signoff run --release` passed on its build. No release was marked
+there.
+
+The run of record is now `clean-49647e3` (runs/clean_49647e3.rst): a fresh clone of commit
+49647e3 with an empty build folder, built by one `make signoff` and one `make handoff`. It
+changes the tree stage only: core_clk's tree is designed by script, and the tree builder builds
+the other four clocks. The sign-off command passes it and every own check passes. Commits
+landed during the run and after it change only documents, run records, the pending list, the
+layout picture and one test case (tests/cases/core_tree_depth_extra_stage.sh), which reads a
+tree stage database and is not part of the build.
+`signoff run --release` on this build was still running when this was written, so release 1.1
+is not marked.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration receives from the final database, in
 build/heuchera_dpd/handoff/, and reads each one back with the tool that will use it
-(build/heuchera_dpd/handoff/readback.txt). On the run of record every view passed:
+(build/heuchera_dpd/handoff/readback.txt). On clean-6c09429 every view passed:
 
 | View | Read back by | Result |
 | --- | --- | --- |
