@@ -202,7 +202,7 @@ Hand-off views
 ``make handoff`` writes the views to ``build/heuchera_dpd/handoff/`` from the
 final database, one corner per session, and reads each back with its own tool
 (LEF and GDS in OpenROAD and KLayout, the others in OpenSTA), listing the
-verdicts in ``readback.txt``. On clean-6c09429 every view read back.
+verdicts in ``readback.txt``. On clean-49647e3 every view read back.
 
 ==========  =================================  ==============================================
 View        Files                              Content

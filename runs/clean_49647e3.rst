@@ -31,7 +31,9 @@ Verdict
 
 ``SIGNOFF PASS heuchera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record``. The own checks (floorplan rules, scan shift, four-state, clock skew and insertion,
-idle power) all pass, the core_clk tree included.
+idle power) all pass, the core_clk tree included. ``make handoff`` then built every hand-off
+view and read each one back (readback: every view passed), with gate area on all 127 inputs,
+diffusion area on all 89 outputs and partial metal area on 216 signal pins of the abstract.
 
 Figures
 -------

@@ -65,7 +65,7 @@ and is an estimate.
 | Idle power | at most 15% of full load (standard cells) | 8.748 mW idle, 94.98 mW full load, 9.21% (estimate) | flow/idle_power.sh, clean-49647e3 |
 | Scan | twelve chains shift through | all twelve shift, length and order checked | flow/scan_shift.py, clean-49647e3 |
 | No control output unknown after reset | four-state simulation | pass | flow/four_state.sh, clean-49647e3 |
-| Hand-off views | each read back by the tool that uses it | every view passed on clean-6c09429 (below); the `make handoff` of clean-49647e3 was still running when this was written | `make handoff`, clean-6c09429 |
+| Hand-off views | each read back by the tool that uses it | every view passes (below) | `make handoff`, clean-49647e3 |
 
 ## Releases and the run of record
 
@@ -92,15 +92,15 @@ is not marked.
 
 `make handoff` builds the views that chip integration receives from the final database, in
 build/heuchera_dpd/handoff/, and reads each one back with the tool that will use it
-(build/heuchera_dpd/handoff/readback.txt). On clean-6c09429 every view passed:
+(build/heuchera_dpd/handoff/readback.txt). On the run of record, clean-49647e3, every view passed:
 
 | View | Read back by | Result |
 | --- | --- | --- |
 | heuchera_dpd.lef, abstract with the met5 straps as VDD and VSS pin shapes and antenna areas on every signal pin | OpenROAD, with the technology LEF, against final.odb | size and all 218 pins equal, gate area on all 127 inputs, diffusion area on all 89 outputs, partial metal area on 216 signal pins |
 | heuchera_dpd.gds | KLayout, beside the LEF | one top cell, outline equal to the LEF's size, met5 exactly the LEF's 71 supply pin shapes |
 | heuchera_dpd_ss.lib, _tt.lib, _ff.lib, each written in a session with only its corner loaded, from constraints without set_driving_cell | OpenSTA | read, 216 signal pins as the netlist, VDD and VSS as supply pins, insertion on all five clocks |
-| heuchera_dpd.v and heuchera_dpd_pwr.v (with supply pins) | OpenSTA | linked, 470,804 instances |
-| heuchera_dpd_ss.spef, _tt.spef, _ff.spef | OpenSTA with the netlist and the func SDC | every loaded net annotated; setup 0.542, 2.974 and 3.881 ns, hold 0.251, 0.087 and 0.023 ns |
+| heuchera_dpd.v and heuchera_dpd_pwr.v (with supply pins) | OpenSTA | linked, 472,234 instances |
+| heuchera_dpd_ss.spef, _tt.spef, _ff.spef | OpenSTA with the netlist and the func SDC | every loaded net annotated; setup 0.417, 2.944 and 3.822 ns, hold 0.302, 0.108 and 0.040 ns |
 | heuchera_dpd_func.sdc, heuchera_dpd_scan_shift.sdc, with the measured clock insertion delays | OpenSTA with the netlist | five clocks, no unconstrained endpoint |
 
 Each signal pin of the abstract carries the antenna areas of its net inside the block, taken
