@@ -14,6 +14,11 @@ with an empty build folder, built by ``make signoff`` and then ``make handoff``.
 takes about 12 minutes of it), global route 3,448 s, dummy-load session 8 s, repair session
 367 s, detailed route 4,404 s, the sign-off command about 3,200 s beside the own checks.
 
+The run was started once the tree stage had been judged on a development build from the same
+placement (its log read 3.250 ns of insertion and 0.421 ns of skew on the estimate); global
+route was judged on this run's own database while the run went on, and not on a separate run
+before it.
+
 Tree stage: 7,079 core_clk sinks, each six cells from the pin; 354 buffers made smaller by the
 trim. On the placement estimate the tree stage read 3.250 ns of insertion and 0.421 ns of skew
 in its own log, and the project's clock check on its database (run by hand with
