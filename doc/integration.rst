@@ -11,7 +11,7 @@ and firmware follows the Heuchera-DPD reset and clock-stop sequence.
 
 Measured figures below name the run that made them. clean-49647e3 is the run
 of record, a fresh clone built to GDS at 49647e3, which the sign-off command
-passes; release-dba913a is the run of release 1.0, built at dba913a. Every
+passes, also with its release bars; it is the run of release 1.1. release-dba913a is the run of release 1.0, built at dba913a. Every
 figure that passes through an SRAM is an estimate (see SRAM views).
 
 Clocks

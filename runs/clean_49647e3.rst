@@ -36,7 +36,10 @@ Verdict
 
 ``SIGNOFF PASS heuchera_dpd: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record``. The own checks (floorplan rules, scan shift, four-state, clock skew and insertion,
-idle power) all pass, the core_clk tree included. ``make handoff`` then built every hand-off
+idle power) all pass, the core_clk tree included. ``signoff run --release``, run afterwards in
+the same clone on the same build folder, gave ``SIGNOFF PASS heuchera_dpd: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with record comparing 23 figures with
+runs/signoff.csv. Release 1.1 is taken from this run. ``make handoff`` then built every hand-off
 view and read each one back (readback: every view passed), with gate area on all 127 inputs,
 diffusion area on all 89 outputs and partial metal area on 216 signal pins of the abstract.
 

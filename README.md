@@ -31,8 +31,8 @@ included: core_clk's tree is now designed by the flow from the sinks' placement
 
 Still open, as findings in doc/design_review.rst: 207 of the designed tree's inner nets are
 over the flow's own 0.22 ns clock-path slew limit at ss (W3; every clock pin is within the
-sign-off limit), and global route's antenna repair is marginal (V10). Release 1.1 is not marked
-yet (below).
+sign-off limit), and global route's antenna repair is marginal (V10). Release 1.1 is commit
+49647e3 (below).
 
 ## Targets and results
 
@@ -85,8 +85,10 @@ the other four clocks. The sign-off command passes it and every own check passes
 landed during the run and after it change only documents, run records, the pending list, the
 layout picture and one test case (tests/cases/core_tree_depth_extra_stage.sh), which reads a
 tree stage database and is not part of the build.
-`signoff run --release` on this build was still running when this was written, so release 1.1
-is not marked.
+`signoff run signoff/heuchera_dpd.toml --release`, run afterwards in the same clone on this
+build, gives SIGNOFF PASS (30 checks, record comparing 23 figures with runs/signoff.csv).
+Release 1.1 is commit 49647e3, built by `clean-49647e3`: the first release that the sign-off
+command passes with every target of the specification met.
 
 ## Hand-off views
 
