@@ -20,6 +20,7 @@ After                  Poll ``STATUS`` until            Limit
 ``por_n`` rises        bits 10:8 are 0, and bit 11      6 cycles (300 ns)
                        if obs_clk runs
 band on or off         bit 5 (A) or 6 (B) is 0          7 cycles (350 ns)
+``UNDERRUN`` write     bit 20 (A) or 21 (B) is 0        7 cycles (350 ns)
 ``obs_run`` change     bit 7 is 0                       5 cycles (250 ns) while
                                                         obs_clk runs
 ``COEF_CMD``           bit 14 is 0                      6 cycles (300 ns)
@@ -75,6 +76,31 @@ a band's clock behind a clock gate.
 Band B is alike with ``band_on_b`` (bit 1), bit 6 and bit 1. Bit 16 or 17
 falls once the core has drained the stopped band into its FIFO, and firmware
 need not wait for it. The last value written wins.
+
+DAC underrun flags
+------------------
+
+From release 1.2 each band has a sticky underrun flag, ``STATUS`` bit 20 for
+band A and bit 21 for band B. A flag is set when the band's DAC read side has
+started and finds its FIFO empty while the band is on. That is the first edge
+of each gap that an underrun puts into the DAC stream. The wait for the first
+8 words after a start or a reset sets nothing, and neither does a band
+switched off in ``CTRL`` or held by a reset sequence. A burst whose input
+stops while ``band_on`` is still 1 runs the FIFO empty and sets the flag. A
+band switched off while its FIFO still holds words does not.
+
+#. Read ``STATUS``. A flag shows there within 3 cycles of being set.
+#. To clear, write ``UNDERRUN`` with bit 0 (A) or bit 1 (B) at 1 and poll as
+   in the table. A 0 in a bit leaves that flag as it is, and a read of
+   ``UNDERRUN`` is REFUSED.
+
+We clear both flags once a burst has started and read them before the band is
+switched off, so that a 1 marks a gap inside the burst. The write is served at
+any time, during a reset sequence as well. An underrun at the edge at which the
+clear arrives keeps the flag at 1, so a flag that still reads 1 at the limit
+marks a new underrun. Both flags are 0 after ``por_n``, and a reset of a band's
+DAC domain (``RESET`` bit 1 or 2) clears that band's flag. A core reset alone
+keeps both. The flags have no effect on the streams.
 
 Observation clock and capture
 -----------------------------

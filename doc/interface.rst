@@ -121,6 +121,51 @@ again. An underrun is thus a gap of valid low in the stream, never a repeated
 or invented word. At the sustained rate of four samples per frame the FIFO
 does not run empty once it has started.
 
+Underrun flags
+~~~~~~~~~~~~~~
+
+From release 1.2 each band has a sticky underrun flag, shown in ``STATUS``
+bit 20 (band A) and bit 21 (band B) and cleared through ``UNDERRUN``. The
+flag is a register on the free-running band clock.
+
+Set
+  The flag is set at a band clock edge at which all of these hold: the read
+  side has started (it reached the start level and has not stopped since),
+  the band's DAC gate enable is 1, no quiesce of the FIFO is in progress, and
+  the FIFO is empty. That is the edge at which the read side stops and waits
+  for 8 words again, so each gap that an underrun puts into the stream sets
+  the flag once. Seen at the ports, it is the first edge of a gap in
+  ``dac_X_valid`` that neither a closed gate nor a quiesce explains. A band
+  stopped by ``CTRL`` does not set it, because its gate enable is 0, and a
+  band stopped by a reset sequence does not, because its read side is
+  quiesced. Neither does the wait for the first 8 words after a reset, a
+  quiesce or a start.
+Clear
+  A write of ``UNDERRUN`` with bit 0 (A) or bit 1 (B) at 1 clears that
+  band's flag. A 0 in a bit leaves that flag as it is. The write changes a
+  toggle of the ring domain, which reaches the band clock through a
+  two-stage synchroniser, and the flag is 0 after the third band clock edge
+  that follows the ring_clk edge at which the write commits. It takes one
+  edge more only when the commit falls so close to a band clock edge that
+  the first stage misses it. Clearing a flag that is 0 does nothing.
+Set and clear in one cycle
+  Where the set condition holds at the band clock edge at which a clear
+  arrives, the flag stays 1. An underrun is never lost to a clear.
+Reset
+  The flag is 0 after ``por_n`` and after a reset of its band's DAC domain
+  (``RESET`` bit 1 for band A, bit 2 for band B). A core reset alone does
+  not clear it. The ring's toggles are cleared by ``por_n`` only. After a
+  DAC domain reset alone, a toggle left at 1 arrives as one more clear
+  within three band clock edges of the release, while the flag is 0 and the
+  read side cannot yet have started.
+Latency to ``STATUS``
+  Bits 20 and 21 pass a two-stage synchroniser on ring_clk, so a read takes
+  a change of the flag from the third ring_clk edge after it, at the latest.
+  A clear therefore shows in ``STATUS`` within 7 ring_clk cycles (350 ns:
+  four band clock periods and three ring_clk edges) of the commit, provided
+  that the band clock runs and no new underrun occurs. The flag has no
+  effect on the stream.
+
 Observation input
 -----------------
 
@@ -187,13 +232,14 @@ Address  Name           Access  Notes
 0x04     ``COEF_ADDR``  RW      a write is BUSY while a coefficient access is pending
 0x05     ``COEF_DATA``  RW      BUSY both ways while a coefficient access is pending
 0x06     ``COEF_CMD``   W       see Coefficient access
+0x07     ``UNDERRUN``   W       from release 1.2, always served, see Underrun flags
 0x08     ``CAP_CTRL``   W       see Capture
 0x09     ``CAP_ADDR``   RW      always served
 0x0A     ``CAP_DATA``   R       see Capture
 =======  =============  ======  ===========================================================
 
-Writes to ``ID``, ``STATUS`` and ``CAP_DATA`` and reads of ``COEF_CMD`` and
-``CAP_CTRL`` are REFUSED. Every other address answers NO_REGISTER. Unused bits
+Writes to ``ID``, ``STATUS`` and ``CAP_DATA`` and reads of ``COEF_CMD``,
+``UNDERRUN`` and ``CAP_CTRL`` are REFUSED. Every other address answers NO_REGISTER. Unused bits
 read 0 and are ignored on write.
 
 .. list-table:: CTRL
@@ -274,12 +320,18 @@ read 0 and are ignored on write.
    * - 19:16
      - core gate enables
      - {coefficient write, basis and lanes, band B, band A}
+   * - 20
+     - band A underrun
+     - sticky, from release 1.2 (see Underrun flags)
+   * - 21
+     - band B underrun
+     - sticky, from release 1.2
 
-Bits 0 to 3, 8 to 11 and 16 to 19 come from other clock domains through
+Bits 0 to 3, 8 to 11 and 16 to 21 come from other clock domains through
 two-stage synchronisers, so they follow their source by up to three ring_clk
 cycles.
 
-.. list-table:: RESET, COEF_ADDR, COEF_DATA, COEF_CMD, CAP_CTRL, CAP_ADDR, CAP_DATA
+.. list-table:: RESET, COEF_ADDR, COEF_DATA, COEF_CMD, UNDERRUN, CAP_CTRL, CAP_ADDR, CAP_DATA
    :header-rows: 1
 
    * - Register
@@ -299,6 +351,9 @@ cycles.
      - 1:0
      - 01 write ``COEF_DATA`` to the lane's shadow bank, 10 read the shadow
        bank into ``COEF_DATA``, 00 and 11 do nothing
+   * - ``UNDERRUN``
+     - 1:0
+     - {B, A}. A 1 clears that band's underrun flag, a 0 does nothing.
    * - ``CAP_CTRL``
      - 0
      - 1 starts a capture, 0 does nothing (REFUSED while BUSY)
@@ -679,5 +734,8 @@ reset sequence during a ring access           the ring is never in the set, so p
                                               are served as usual
 ``CTRL`` write during a reset sequence        accepted, applied as each domain leaves reset
 ``por_n`` during a packet                     the packet is lost, nothing commits
+underrun flag set and cleared at one edge     the flag stays 1
+``UNDERRUN`` write with a band clock stopped  the clear waits in the toggle and arrives when the
+                                              band clock runs
 two domains in one ``RESET`` write            one sequence for the whole set
 ============================================  ===================================================
