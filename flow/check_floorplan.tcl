@@ -281,13 +281,47 @@ foreach name {VDD VSS} {
 verdict layers/supply [expr {$supply_straps > 0}] "$supply_straps $supply_layer supply shapes"
 
 # SCAN
+# A flop left out of the chains is named in the SCAN_LEFT_OUT list by its netlist name, without
+# the database's escaped brackets
+set left_out {}
+if {[info exists ::env(SCAN_LEFT_OUT)] && $::env(SCAN_LEFT_OUT) ne ""} {
+  set list_path $::env(SCAN_LEFT_OUT)
+  if {![file readable $list_path]} {
+    verdict scan/left_out/list 0 "cannot read $list_path"
+  } else {
+    set list_file [open $list_path]
+    set unparsed 0
+    foreach line [split [read $list_file] "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {[llength [split $line " \t"]] != 1 || [dict exists $left_out $line]} {
+        incr unparsed
+        continue
+      }
+      dict set left_out $line NULL
+    }
+    close $list_file
+    verdict scan/left_out/list [expr {[dict size $left_out] > 0 && $unparsed == 0}] \
+      "[dict size $left_out] flops in $list_path, $unparsed lines unparsed or repeated"
+  }
+}
+
 set plain 0
+set unlisted {}
 set scan 0
 set unstitched_enable 0
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sky130_fd_sc_hd__df* $master]} { incr plain }
+  if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+    incr plain
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    if {[dict exists $left_out $name]} {
+      dict set left_out $name $master
+    } else {
+      lappend unlisted $name
+    }
+  }
   if {[string match sky130_fd_sc_hd__sdf* $master]} {
     incr scan
     # Repair builds a buffer tree on scan_en, so follow the SCE net back through buffers to the port
@@ -303,7 +337,17 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} { incr unstitched_enable }
   }
 }
-verdict scan/flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain flops without scan"
+set text "$scan scan flops, $plain flops without scan"
+if {[dict size $left_out] > 0} { append text ", [llength $unlisted] of them not listed as left out" }
+if {[llength $unlisted] > 0} { append text ", first [lindex $unlisted 0]" }
+verdict scan/flops [expr {[llength $unlisted] == 0 && $scan > 0}] $text
+dict for {name master} $left_out {
+  if {$master eq "NULL"} {
+    verdict scan/left_out/$name 0 "listed, but no plain flop of that name"
+  } else {
+    puts "LEFT  scan/left_out/$name  $master outside the chains, listed in $list_path"
+  }
+}
 verdict scan/enable [expr {$unstitched_enable == 0}] "$unstitched_enable scan flops with SCE off scan_en"
 
 puts "floorplan check: $misses misses"

@@ -126,7 +126,7 @@ netlist_activity() {
   # Most cells have names with a leading underscore, which the dump skips unless told.
   # The depth of 4 stops the dump at the cell pins.
   local bench start
-  bench=$(jq -r '.bench.files[]' design.json)
+  bench=$(jq -r '.bench.files[]' ${DESIGN_JSON:-design.json})
   start=$SECONDS
   verilator --binary -j $jobs --timescale 1ns/1ps --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \

@@ -13,6 +13,7 @@ netlist = Path(os.environ.get("NETLIST", "build/heuchera_dpd/final.v"))
 chain_list = Path(os.environ.get("CHAINS", "build/heuchera_dpd/reports/scan_chains.txt"))
 work = Path(os.environ.get("SCAN_SIM_DIR", "build/scan_sim"))
 timeout = int(os.environ.get("SCAN_SIM_TIMEOUT", "900"))
+left_out_list = Path(os.environ["SCAN_LEFT_OUT"]) if os.environ.get("SCAN_LEFT_OUT") else None
 
 TOP = "heuchera_dpd"
 CHAINS = 12
@@ -33,8 +34,8 @@ def verilog_name(name):
 
 
 # INPUTS
-for path in (netlist, chain_list, CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"):
-    if not path.is_file():
+for path in (netlist, chain_list, CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v", left_out_list):
+    if path and not path.is_file():
         fail(f"missing file {path}")
 work.mkdir(parents=True, exist_ok=True)
 
@@ -54,6 +55,27 @@ for index, chain in enumerate(chains):
 listed = [flop for chain in chains for flop in chain]
 if len(set(listed)) != len(listed):
     fail(f"{chain_list} lists a flop twice")
+
+# FLOPS LEFT OUT
+# One netlist name a line, the reason in comment lines
+left_out = []
+reason = []
+if left_out_list:
+    for number, line in enumerate(left_out_list.read_text().splitlines(), 1):
+        entry = line.strip()
+        if entry.startswith("#"):
+            reason.append(entry.lstrip("# "))
+        elif re.fullmatch(r"\S+", entry):
+            left_out.append(entry)
+        elif entry:
+            fail(f"{left_out_list}:{number}: cannot parse '{line}'")
+    reason = [sentence for sentence in reason if sentence]
+    if not left_out:
+        fail(f"{left_out_list} lists no flops")
+    if not reason:
+        fail(f"{left_out_list} gives no reason")
+    if len(set(left_out)) != len(left_out):
+        fail(f"{left_out_list} lists a flop twice")
 
 # NETLIST
 text = netlist.read_text()
@@ -75,6 +97,22 @@ if not_scan:
 scan_flops = sum(1 for master in masters.values() if master.startswith("sky130_fd_sc_hd__sdf"))
 if scan_flops != len(listed):
     fail(f"{scan_flops} scan flops in the netlist, {len(listed)} in the chain list")
+
+# A plain flop must be named in the list of flops left out, and every name there must be a plain flop
+plain = {name: master for name, master in masters.items() if re.match(r"sky130_fd_sc_hd__e?df", master)}
+unlisted = sorted(set(plain) - set(left_out))
+if unlisted:
+    fail(f"{len(unlisted)} plain flops outside the scan chains and not listed as left out, "
+         f"first {unlisted[0]} ({plain[unlisted[0]]})")
+for flop in left_out:
+    if flop not in masters:
+        fail(f"{flop} is listed as left out but is not in the netlist")
+    if flop not in plain:
+        fail(f"{flop} is listed as left out but is a {masters[flop]}, not a plain flop")
+if left_out:
+    print(f"left out of the scan chains, {len(left_out)} flops listed in {left_out_list}: {' '.join(reason)}")
+    for flop in left_out:
+        print(f"  {flop} ({plain[flop]})")
 
 # Ports, bit-blasted (\scan_in[3]) or as buses
 ports = []
