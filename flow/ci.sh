@@ -23,6 +23,11 @@ step() {
 # FUNCTION
 step "bench, coverage and mutants" signoff run -j 4 $config --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# ECO SOURCES AND BENCH
+# The underrun ECO's RTL and bench are patches on copies of the released sources
+step "ECO sources" make eco_sources BUILD_DIR=$build
+step "ECO bench and coverage" signoff run -j 4 signoff/heuchera_dpd_eco_underrun.toml --only lock,design,bench,coverage --out build/ci/eco_function
+
 # FLOW THROUGH PLACEMENT
 # The halo rule holds only after legalisation, so the checks read the detailed placement.
 step "flow to placement" make place BUILD_DIR=$build
