@@ -146,7 +146,7 @@ SLOW_LIB = $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 eco_sources_INPUTS = $(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.sv))
 eco_synth_INPUTS = flow/synth.tcl
 eco_cones_INPUTS = flow/eco_cones.py
-eco_place_INPUTS = flow/eco_place.tcl $(CORNERS) $(SDC)
+eco_place_INPUTS = flow/eco_place.tcl flow/eco_overlaps.py $(CORNERS) $(SDC)
 eco_route_INPUTS = flow/eco_route.tcl flow/eco_route.sh $(SETTINGS)
 
 .PHONY: eco_sources eco_$(ECO_NAME)
@@ -174,7 +174,7 @@ $(ECO_DIR)/edits.txt: $(ECO_DIR)/released.json $(ECO_DIR)/changed.json $(STAMPS)
 	$(TIMED) python3 flow/eco_cones.py --released $(ECO_DIR)/released.json --changed $(ECO_DIR)/changed.json \
 	  --liberty $(SLOW_LIB) --prefix eco_$(ECO_NAME) --work $(ECO_DIR) --edits $@ --report $(ECO_DIR)/cones.txt
 
-$(ECO_DIR)/placed.odb: $(BUILD_DIR)/final.odb $(ECO_DIR)/edits.txt $(STAMPS)/eco_place
+$(ECO_DIR)/placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(ECO_DIR)/edits.txt $(STAMPS)/eco_place
 	ECO_DIR=$(ECO_DIR) ECO_PREFIX=eco_$(ECO_NAME) $(TIMED) $(OPENROAD) -log $(ECO_DIR)/logs/eco_place.log flow/eco_place.tcl
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/placed.odb $(STAMPS)/eco_route
@@ -242,13 +242,14 @@ idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
 	  $(TIMED) bash flow/idle_power.sh
 
 # OWN CHECKS ON THE ECO'S LAYOUT
-# The floorplan rules read the ECO's placed database, as they read the released one after
-# placement. The new registers stay out of the scan chains, as the list in eco/ says.
+# The floorplan rules read the ECO's placed database, with the utilization of the placement
+# stage reported and not judged. The new registers stay out of the scan chains, as the list in
+# eco/ says.
 SCAN_LEFT_OUT = eco/$(ECO_NAME)/scan_left_out.txt
 .PHONY: eco_check_floorplan eco_scan_shift eco_four_state eco_clock_skew eco_idle_power
 
 eco_check_floorplan: $(ECO_DIR)/placed.odb
-	CHECK_DB=$(ECO_DIR)/placed.odb SCAN_LEFT_OUT=$(SCAN_LEFT_OUT) \
+	CHECK_DB=$(ECO_DIR)/placed.odb CHECK_AFTER_TREE=1 SCAN_LEFT_OUT=$(SCAN_LEFT_OUT) \
 	  $(OPENROAD) -log $(ECO_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 eco_scan_shift: $(ECO_DIR)/final.v

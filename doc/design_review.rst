@@ -9,7 +9,9 @@ first routed layout, U1 to U9 by reading that layout and its sign-off run, and
 V1 to V7 by reading the closing run of the closure pass and the release run,
 and V8 to V10 by reading the release database and the runs after it. W1 and W2
 were found by reading core_clk's latest path on the tree stage's database of
-clean-6c09429, and W3 by reading the slews of the tree that replaced it.
+clean-6c09429, and W3 by reading the slews of the tree that replaced it. X1 to X4
+came with the underrun flags of release 1.2, an ECO on the layout of release
+1.1, from writing its bench and running it.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -387,4 +389,44 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        buffers a level and a trim that does not work by slew.
      - slew at every load pin of the tree's nets at ss, read on the tree
        stage's database; no check of the flow
+     - open
+   * - X1
+     - A band's FIFO that runs empty after priming re-primes, and the DAC
+       gets no word for at least 8 band clock cycles, a gap in the
+       transmitted band that nothing reports to firmware.
+     - medium
+     - A sticky underrun flag per band on the band clock, shown in
+       ``STATUS`` bits 20 and 21 through two-stage synchronisers and cleared
+       by a write of ones to ``UNDERRUN`` (Heuchera-DPD interface, Underrun
+       flags), made as an ECO on the released layout (``eco/underrun``).
+     - bench test=underrun, and the flag checked in every other run, on the
+       RTL and the ECO's final netlist
+     - see the ECO's run record in runs/
+   * - X2
+     - The bench cannot tell a flag set by the quiesce's own stop edge from
+       one set by an underrun at that edge, so a design that ignores the
+       quiesce in the set condition passes it.
+     - low
+     - Not fixed in the bench. The ports show the two cases alike, and the
+       sign-off command's equivalence check holds the layout to the RTL.
+     - the broken-RTL trial of the underrun run (9 of 10 faults caught)
+     - open
+   * - X3
+     - After a reset of a band's DAC domain alone, the ring's clear toggle
+       for that band can arrive as one more clear. It is harmless, but it
+       also hides, at the ports, a flag that the reset failed to clear
+       whenever that toggle is at 1.
+     - low
+     - Not fixed. test=underrun checks the reset clear with the toggle at 0.
+     - bench test=underrun
+     - open
+   * - X4
+     - test=saturation fails for +seed values 11, 13, 14, 16, 18, 23, 27 and
+       29 ("only N low and M high clipped lane sums") on the released RTL
+       and bench alike. The bench's runs use the default seed, which
+       passes.
+     - low
+     - Not fixed. The run's stimulus does not clip enough lane sums for
+       every seed.
+     - bench test=saturation with +seed 1 to 40, outside the sign-off command
      - open

@@ -196,6 +196,26 @@ SDC's ``max_transition`` instead, with the reason in its sign-off
 configuration. The block's DRC treated the macros as black boxes and did not
 check density, so the chip's DRC with the macro layout in place covers them.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sticky underrun flags of the Heuchera-DPD interface
+(``STATUS`` bits 20 and 21, register ``UNDERRUN``) as an ECO on the layout of
+release 1.1. Ports, pins, outline, power grid and every released cell's place
+are unchanged. The ECO adds 14 registers and their logic, removes the cells
+of the old logic that nothing else used, and reroutes only the nets that it
+touches and the released wires that ran over its new cells. The GDS and
+final views of release 1.2 are the ECO's (``build/heuchera_dpd/eco_underrun/``).
+
+The 14 new registers are plain flops and join no scan chain, so the chains,
+their lengths and their order are those of release 1.1. They are the two
+flags, the ring's two clear toggles and the four two-stage synchronisers
+(``eco/underrun/scan_left_out.txt`` names them). Stitching them in would
+reroute released scan nets and change the chains that the tester patterns
+of release 1.1 were written for, and the flags are read and cleared through
+the register ring. The scan shift simulation of the ECO's netlist lists them
+as left out.
+
 Hand-off views
 --------------
 

@@ -100,8 +100,14 @@ foreach inst [$block getInsts] {
 set fraction [expr {($cell_area + $macro_area) / ($width * $height)}]
 # The floorplan sizes the core for 45% after scan replacement. Tie cells and repair at placement
 # add to the cell area, so up to 2 points above the target are accepted there.
-verdict utilization [expr {$fraction >= $utilization - 0.005 && $fraction <= $utilization + 0.02}] \
-  [format "%.2f%% (%d cells, %.0f um2 of cells, %.0f um2 of macros)" [expr {100 * $fraction}] $cells $cell_area $macro_area]
+# A database after the tree (an ECO's) carries the tree and repair cells, so the rule of the
+# placement stage is reported there and not judged.
+set text [format "%.2f%% (%d cells, %.0f um2 of cells, %.0f um2 of macros)" [expr {100 * $fraction}] $cells $cell_area $macro_area]
+if {[info exists ::env(CHECK_AFTER_TREE)] && $::env(CHECK_AFTER_TREE) eq "1"} {
+  puts "SKIP  utilization  $text, a rule of the placed database, not judged after the tree"
+} else {
+  verdict utilization [expr {$fraction >= $utilization - 0.005 && $fraction <= $utilization + 0.02}] $text
+}
 if {$width > $row_width + 1.0} {
   verdict outline [expr {abs($width / $height - $aspect_ratio) < 0.005}] [format "%.2f x %.2f um, %.3f:1" $width $height [expr {$width / $height}]]
 } else {

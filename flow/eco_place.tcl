@@ -276,6 +276,28 @@ dict for {name place} $places {
 }
 if {$moved > 0} { error "eco: $moved released cells moved in legalisation" }
 
+# NETS OVER NEW CELLS
+# Released li1 and met1 wires that run over a new cell block its pins. Left in place, they cost
+# the detailed router thousands of violations and minutes an iteration to rip up one by one, so
+# they are torn up with the changed nets.
+set file [open $eco/new_cells.txt w]
+foreach inst $added {
+  set box [$inst getBBox]
+  puts $file "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $file
+puts [exec python3 flow/eco_overlaps.py --def $build/final.def --cells $eco/new_cells.txt --out $eco/overlap_nets.txt]
+set file [open $eco/overlap_nets.txt]
+set over {}
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq "" || [dict exists $touched $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name from the overlap list" }
+  lappend over $name
+  touch $net
+}
+close $file
+
 # TORN NETS
 set torn {}
 foreach name [dict keys $touched] {
@@ -304,6 +326,8 @@ puts $file "cells removed: [llength $removed]"
 foreach line $removed { puts $file "  $line" }
 puts $file "clock and reset pins on leaves: [llength $hooked]"
 foreach line $hooked { puts $file "  $line" }
+puts $file "nets over new cells, torn up with them: [llength $over]"
+foreach name [lsort $over] { puts $file "  $name" }
 puts $file "nets rerouted: [llength $torn]"
 foreach name [lsort $torn] { puts $file "  $name" }
 close $file
