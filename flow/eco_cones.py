@@ -159,7 +159,6 @@ class Netlist:
         mask = (1 << width) - 1
         value = {"0": 0, "1": mask, "x": 0, "z": 0}
         order = []
-        state = {}
         for name, cell in self.cells.items():
             if self.is_leaf_cell(name):
                 for pin, bits in cell["connections"].items():
@@ -176,10 +175,6 @@ class Netlist:
         for bit, (label, direction) in self.port_bit.items():
             if direction == "input":
                 value[bit] = source_value(f"port:{label}", batch, width, pattern)
-        pending = {name: sum(1 for _, b in self.inputs(name) if not isinstance(b, str)
-                             and b in self.driver and self.driver[b][0] in state)
-                   for name in order}
-        del pending
         # Topological order by a depth-first walk from each gate output
         done = set()
         for start in order:

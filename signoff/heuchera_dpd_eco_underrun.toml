@@ -16,8 +16,14 @@ gds = "$build/eco_underrun/final.gds"
 [frozen]
 start = "$build/final.odb"
 keep = ["ports", "outline", "placement", "clock_tree"]
-except = []
-reason = "the underrun ECO adds registers and logic and removes the old cones of the rewired registers"
+except = [
+  "u_fifo_a.u_underrun_clear_sync.*", "u_fifo_b.u_underrun_clear_sync.*", "u_fifo_a.underrun*",
+  "u_fifo_b.underrun*", "u_ring.gen_underrun_sync*",
+  "_064246_", "_064247_", "_064248_", "_064249_", "_064250_", "_064251_", "_064252_",
+  "_064254_", "_064255_", "_064272_", "_064273_", "_064274_", "_064275_", "_064276_",
+  "_064277_", "_071845_", "_071846_", "_071847_", "_071848_", "_071849_", "_107003_",
+]
+reason = "the 14 registers of the underrun flags join the clock trees as new sinks, and the 21 cells named are the old logic of the five rewired registers, which nothing else used and the ECO removes"
 
 # MODES
 [[mode]]
