@@ -259,6 +259,39 @@ foreach tree $other_trees {
   lappend hooked "[$inst getName]/$pin [$leaf getName]"
 }
 
+# ELECTRICAL REPAIR
+# New logic is mapped for a short wire, and some of its nets cross the die. Every released cell
+# and every net that the change does not touch is held while repair_design buffers and sizes the
+# new ones.
+estimate_parasitics -placement
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+repair_design -slew_margin 20 -cap_margin 20
+foreach object $held { $object setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    dict set new_names $name 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+    }
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName] && ![dict exists $new_names $name]} {
+    error "eco: repair_design resized the released cell $name"
+  }
+}
+
 # Released cells stay where they are while the new ones are legalised
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus LOCKED }
