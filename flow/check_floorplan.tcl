@@ -266,13 +266,20 @@ foreach bterm [$block getBTerms] {
 verdict pins 1 "pin shapes by edge: $sides"
 
 # ROUTING LAYERS
+# A routed database (an ECO's) has signal wires to read, each step on the layer the decoder is on
 set high_signal 0
+set top_signal_level [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 4} { incr high_signal }
+  $decoder begin $wire
+  set opcode [$decoder next]
+  while {$opcode != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} { incr high_signal }
+    set opcode [$decoder next]
   }
 }
 verdict layers/signal [expr {$high_signal == 0}] "$high_signal signal wire shapes above met4"
