@@ -401,7 +401,8 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        flags), made as an ECO on the released layout (``eco/underrun``).
      - bench test=underrun, and the flag checked in every other run, on the
        RTL and the ECO's final netlist
-     - see the ECO's run record in runs/
+     - clean-c70f0fa: SIGNOFF PASS on the ECO's configuration, gatesim 22 of
+       22, fixed
    * - X2
      - The bench cannot tell a flag set by the quiesce's own stop edge from
        one set by an underrun at that edge, so a design that ignores the

@@ -57,3 +57,171 @@ record.
   ``u_core.u_analysis.gen_history[1].gen_branch[0].line[109]``'s ``RESET_B``,
   a released register whose reset net runs over a new cell. The second
   attempt, with that cell's nets rerouted too, routed clean.
+* The routed trial (scripts of 8df6ce2) went through the sign-off command's
+  timing, layout, decks, frozen, gatesim and equivalence groups. All passed
+  but electrical, with DRC 0, LVS and every run of the bench on its final
+  netlist among them::
+
+      fail slew/func/ss_100C_1v60: 20 pins over; worst eco_underrun_165/Y 3.096 ns (at most 1.479)
+      fail capacitance/func/ss_100C_1v60: 9 pins over; worst eco_underrun_257/Y 169.7 fF (at most 93.39)
+
+  Synthesis maps the new logic for short wires, and some of its nets cross
+  the die. The placement stage now runs ``repair_design`` with every released
+  cell and every untouched net held (dont_touch). On the same database it
+  resized 9 new cells and put in 5 buffers, and no released cell changed.
+
+Run of record
+-------------
+
+``clean-c70f0fa`` is a fresh clone with an empty build folder. It was
+cloned at 8c1aa34 and built the released stages to GDS with ``make final
+gds``, while the ECO's scripts were tried on the copy above. It was then
+brought forward to c70f0fa, which changes no input of a released stage (every
+stamp kept its content), and ``make signoff`` ran there: it remade nothing
+of the release and built the ECO. An earlier ``make signoff`` at eeca2dc was
+stopped while its ECO routed, once the trial showed the slew and capacitance
+misses, and started again at c70f0fa.
+
+The ECO stage's own lines::
+
+    eco_cones: 6517 sinks differ in structure, 0 in value
+    eco_cones: round 3, 6512 sinks proved unchanged
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0039] Resized 9 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+    eco: 21 dead cells and 21 empty nets removed
+    eco: 290 cells added, 21 removed, 748 nets to route
+    eco_route: attempt 1, no access to u_core.u_analysis.gen_history\[1\].gen_branch\[0\].line\[109\]$_DFFE_PN0P_/RESET_B
+    [INFO DRT-0199]   Number of violations = 2481.   (first iteration of attempt 2)
+    [INFO DRT-0199]   Number of violations = 0.      (fifth)
+    [INFO ANT-0002] Found 23 net violations.
+    [INFO GRT-0015] Inserted 48 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    eco_route: routed in attempt 2
+
+.. list-table:: Cells and nets touched
+   :header-rows: 1
+
+   * - Item
+     - ECO
+   * - registers added (plain ``dfrtp_1``, outside the scan chains)
+     - 14
+   * - registers rewired (their D pins moved to new logic)
+     - 5
+   * - logic cells added, copied from the new synthesis
+     - 271
+   * - buffers added by ``repair_design``, new cells resized by it
+     - 5, 9
+   * - diodes added by the antenna round
+     - 48
+   * - released cells removed (old logic that nothing else used)
+     - 21
+   * - released cells moved or resized
+     - 0
+   * - clock and reset leaf pins added
+     - 14 and 14
+   * - nets torn up and routed again: touched by the change, and released
+       wires over new cells
+     - 748 (414 and 334)
+
+.. list-table:: Run time, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - ECO
+     - full rebuild of the release
+   * - synthesis
+     - 118 s
+     - 122 s
+   * - changed registers (``eco_cones.py``, with ABC's ``cec``)
+     - 136 s
+     - \-
+   * - placement and everything before routing
+     - 216 s
+     - 2,216 s (floorplan to the tree's end)
+   * - global route and its repair
+     - (inside the placement stage)
+     - 4,367 s
+   * - detailed route, antenna rounds and fill
+     - 2,208 s (about 460 s of it in the stopped first attempt)
+     - 4,193 s
+   * - GDS
+     - 40 s
+     - 30 s
+   * - total to GDS
+     - about 46 minutes
+     - about 3 hours 2 minutes
+
+Verdict
+-------
+
+``SIGNOFF PASS heuchera_dpd: 29 passed`` on the released layout, every figure
+equal to clean-49647e3's but the simulator's run time, and ``SIGNOFF PASS
+heuchera_dpd_eco_underrun: 30 passed; not applicable: rebuilt, levels,
+faults, record`` on the ECO's layout. The ECO's run passed frozen (ports,
+outline, placement and clock tree as released, less the named exceptions),
+equivalence with the ECO's synthesis (7,524 registers and 354 macro inputs
+proved), rtl, crossings (12 of 12, the new synchronisers among them), the
+eleven bench runs on the patched RTL and gatesim on the ECO's synthesis and
+final netlists (22 of 22, test=underrun among them), coverage, mutants,
+timing, DRC 0 and LVS. ``--record`` wrote the ECO's figures to
+runs/signoff.csv beside the release's.
+
+The own checks passed on both layouts except one step: the ECO's floorplan
+rules stopped with ``invalid command name "odb::dbWire_getShapes"`` in the
+signal layer check, which had never read a routed database. 313b91b mends
+it, and ``make eco_check_floorplan`` then passed on this build with 0
+misses (utilization reported and not judged; the 14 new registers listed as
+left out of scan). The ECO's scan shift simulation shifted all twelve chains
+and listed the 14 registers left out. Four-state, clock skew and insertion,
+and idle power passed on both.
+
+What the ECO moved, at ss unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1
+     - release 1.2 (ECO)
+   * - setup, func / scan_shift
+     - +0.417 / +3.215 ns
+     - +0.419 / +3.129 ns
+   * - hold, ff
+     - +0.040 ns
+     - +0.040 ns
+   * - removal, ff
+     - +0.326 ns
+     - +0.319 ns
+   * - ring_clk insertion / skew (clock_skew.tcl)
+     - 2.915 / 0.295 ns
+     - 2.944 / 0.322 ns
+   * - daca_clk, dacb_clk insertion / skew
+     - 2.099 / 0.222, 1.966 / 0.139 ns
+     - 2.102 / 0.218, 1.965 / 0.140 ns
+   * - core_clk insertion / skew
+     - 3.250 / 0.511 ns
+     - 3.250 / 0.511 ns
+   * - worst capacitance, ss
+     - 6.468 of 10.08 fF
+     - 36.85 of 39.38 fF (``_106735_``, a released cell that now drives new logic)
+   * - cell area, placed cells
+     - 611,375 um2, 80,057
+     - 613,147 um2, 80,374
+   * - wire length
+     - 3.035 m
+     - 3.055 m
+   * - idle power (estimate)
+     - 9.21%
+     - 9.24%
+
+The scan_shift setup slack and ring_clk's insertion moved most: the ring's
+clock leaves took new sinks and were routed again. ring_clk stays 56 ps
+inside its 3.0 ns limit. The trial, with other placements and 6 threads,
+read 2.991 ns there.
+
+Not done: hand-off views of the ECO's layout (``make handoff`` reads the
+released final database), and ``signoff run --release`` on the ECO's
+configuration. The new registers are not in a scan chain, so the stuck-at
+faults of the flag logic are not reached by the scan patterns of release
+1.1.

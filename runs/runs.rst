@@ -249,3 +249,25 @@ not produce that figure.
      - 0
      - 611,375
      - clean_49647e3.rst
+   * - eco-underrun-trial
+     - 49647e3 (final), the ECO of 8df6ce2
+     - the underrun ECO on a copy of clean-49647e3's build, routed; sign-off timing, layout, decks,
+       frozen, gatesim and equivalence: electrical failed on 20 of the ECO's own pins
+     - +0.419
+     - 0
+     - +0.040
+     - \-
+     - 0
+     - 612,954
+     - eco_underrun.rst
+   * - clean-c70f0fa
+     - c70f0fa, fresh clone (released stages built at 8c1aa34, same stage inputs)
+     - ``make signoff``: release and underrun ECO to GDS, SIGNOFF PASS on both configurations;
+       ECO floorplan rules rerun at 313b91b
+     - +0.419
+     - 0
+     - +0.040
+     - \-
+     - 0
+     - 613,147
+     - eco_underrun.rst

@@ -32,7 +32,49 @@ included: core_clk's tree is now designed by the flow from the sinks' placement
 Still open, as findings in doc/design_review.rst: 207 of the designed tree's inner nets are
 over the flow's own 0.22 ns clock-path slew limit at ss (W3; every clock pin is within the
 sign-off limit), and global route's antenna repair is marginal (V10). Release 1.1 is commit
-49647e3 (below).
+49647e3 (below). Release 1.2 adds sticky DAC underrun flags by an ECO on release 1.1's layout,
+and the sign-off command passes it too (next section); the targets table below stays that of
+release 1.1, and the ECO's figures are beside it in the next section.
+
+## Release 1.2: underrun flags by ECO
+
+Release 1.2 adds a sticky underrun flag per band (`STATUS` bits 20 and 21, cleared through the
+new register `UNDERRUN`; Heuchera-DPD interface, Underrun flags) as an ECO on the routed and
+filled database of release 1.1. The released RTL and flow scripts are unchanged, and the run of
+record rebuilt the released database from them bit for bit (the same `final.def` as
+clean-49647e3). The RTL and bench changes are patches in eco/underrun/, and the ECO is a
+scripted stage on the released final database (runs/eco_underrun.rst).
+
+**Status of release 1.2: the sign-off command passes both configurations, and every own check
+passes on both layouts.** The run of record is `clean-c70f0fa` (runs/eco_underrun.rst): a fresh
+clone with an empty build folder, in which `make signoff` built the released design and the
+ECO. `signoff run signoff/heuchera_dpd.toml` gave SIGNOFF PASS (29 checks, every figure equal to
+clean-49647e3's but the simulator's run time), and `signoff run
+signoff/heuchera_dpd_eco_underrun.toml` gave SIGNOFF PASS (30 checks: frozen, equivalence with
+the ECO's synthesis, rtl, the eleven bench runs on the patched RTL and on the ECO's final
+netlist, coverage, mutants, timing, DRC and LVS among them). One own check step, the ECO's
+floorplan rules, stopped in that run on a fault of the check itself (its signal layer check had
+never read a routed database); it was mended in 313b91b and passes on the same build.
+
+| ECO figure | Release 1.1 (clean-c70f0fa's release build) | Release 1.2 (the ECO, clean-c70f0fa) |
+| --- | --- | --- |
+| Cells added, removed, resized, moved (sign-off's frozen figures) | \- | 290, 21, 0, 0 (14 registers, 271 logic cells, 5 buffers; 48 diodes besides) |
+| Nets rerouted | \- | 748 torn up by the ECO (414 touched, 334 with wires over new cells); 1,118 with other wires in sign-off's count, as the router moved neighbours |
+| Run time to GDS, 8 threads | 3 h 2 min for a full rebuild | about 46 min (synthesis 118 s, changed registers 136 s, placement 216 s, route 2,208 s, GDS 40 s) |
+| Setup at ss, func / scan_shift | +0.417 / +3.215 ns | +0.419 / +3.129 ns |
+| Hold at ff | +0.040 ns | +0.040 ns |
+| Recovery at ss (func), removal at ff | +6.344 / +0.326 ns | +6.344 / +0.319 ns |
+| Slew, capacitance | 0 pins over | 0 pins over (worst capacitance 36.85 of 39.38 fF at ss, on a released cell that now drives new logic) |
+| Clock insertion and skew at ss (flow/clock_skew.tcl) | core 3.250 / 0.511, daca 2.099 / 0.222, dacb 1.966 / 0.139, obs 1.944 / 0.083, ring 2.915 / 0.295 ns | core 3.250 / 0.511, daca 2.102 / 0.218, dacb 1.965 / 0.140, obs 1.945 / 0.083, ring 2.944 / 0.322 ns (all met) |
+| Port register skew, core_clk | 0.246 ns | 0.248 ns |
+| Clock pin slew at tt | worst 119.58 ps | worst 119.58 ps |
+| DRC, LVS, IR drop | 0, pass, 0.071% | 0, pass, 0.071% |
+| Idle power (estimate) | 9.21% | 9.24% |
+| Scan | twelve chains shift | the same twelve chains shift; the 14 new registers are left out of them (doc/integration.rst) |
+
+Release 1.2 is commit 313b91b: the flow and sources of c70f0fa, which `clean-c70f0fa` built,
+with the mended floorplan check. Its layout is build/heuchera_dpd/eco_underrun/final.gds. Hand-off views were not written for it: `make
+handoff` reads the released final database, and the views below are those of release 1.1.
 
 ## Targets and results
 
@@ -143,19 +185,27 @@ project's sign-off and judges every check that it makes. The project's own scrip
 it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from `$PDK_ROOT`.
 
 - Test command (what CI runs): `make ci`. It runs `signoff run --only
-  lock,design,bench,coverage,mutants`, the flow through placement with scan stitching,
+  lock,design,bench,coverage,mutants`, the ECO's patched sources with `signoff run --only
+  lock,design,bench,coverage` on its configuration, the flow through placement with scan stitching,
   `signoff run --early` on the placed database and the floorplan rules check, and ends with a
   line `ci: N passed, N failed`. From a clean clone of commit a5c2c55, run by `.ci/run`
   with an empty HOME, it passed (4 passed, 0 failed) in 1,308 s while the release run routed
   beside it. dba913a changes only the global route script, which CI does not run.
-- Sign-off: `make signoff` builds the layout to GDS, runs `signoff run signoff/heuchera_dpd.toml`
-  and the own checks beside it (floorplan rules, scan shift simulation, four-state simulation,
-  clock skew and insertion, idle power) and prints one line for each. On the run of record it took
+- Sign-off: `make signoff` builds the released layout to GDS, runs `signoff run
+  signoff/heuchera_dpd.toml` beside the rest, builds the underrun ECO on the released final
+  database (`make eco_underrun`, below), runs `signoff run signoff/heuchera_dpd_eco_underrun.toml`
+  on it, and runs the own checks on both layouts (floorplan rules, scan shift simulation,
+  four-state simulation, clock skew and insertion, idle power), printing one line for each. On the run of record it took
   2 h 20 min to GDS on 8 threads and another 50 minutes for the checks. `ECO=1` adds the timing ECO on the
   routed database, which stopped in detailed routing on the closing run's layout
   (runs/closure_pass.rst) and was not tried on later layouts. The sign-off command compares the specification's limits with the
   locked copy only where that copy can be found, and reports `lock` as N/A in a clone
   elsewhere. The release run's clone sat beside the working checkout, and lock passed there.
+- The underrun ECO: `make eco_underrun` applies eco/underrun's patches to copies of rtl/, tb/ and
+  model/, synthesises the copy, finds the changed registers (flow/eco_cones.py), copies their
+  logic into the released final database (flow/eco_place.tcl), routes it (flow/eco_route.sh)
+  and streams the GDS, all under build/heuchera_dpd/eco_underrun/. `make eco_sources` makes only
+  the patched copies, which the ECO's configuration (design file eco/underrun/design.json) reads.
 - Hand-off views: `make handoff` (see Hand-off views), 17 minutes on the run of record.
 - Reports: `make reset_report` tabulates each domain's reset tree on the final views (pins,
   levels, tree delay, recovery and removal, by mode and corner). `make size_by_unit` gives
@@ -172,7 +222,8 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
 | --- | --- |
 | rtl/ | SystemVerilog, one module per file; top `heuchera_dpd` |
 | model/ | bit-exact frame-level reference model, filter-bank figure script |
-| tb/ | self-checking top-level testbench (ten runs), scan shift, four-state and power harnesses |
+| tb/ | self-checking top-level testbench (ten runs; eleven with the ECO's patch), scan shift, four-state and power harnesses |
+| eco/ | the underrun ECO of release 1.2: RTL and bench patches, design file, registers left out of scan |
 | constraints/ | SDC for the func and scan_shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, GDS stream, own checks, CI and sign-off steps |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
