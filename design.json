@@ -50,7 +50,8 @@
       "+test=capture",
       "+test=backpressure",
       "+test=saturation",
-      "+test=reset_cases"
+      "+test=reset_cases",
+      "+test=underrun"
     ]
   },
   "spec": "doc/plan.rst",

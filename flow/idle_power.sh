@@ -19,12 +19,15 @@ annotated_pct=90
 mkdir -p $out/logs
 
 # INPUTS
-liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# The targets hold at ss, 1.60 V, 100 C, so both runs take that corner and the max extraction.
+liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export POWER_LIBERTY=$liberty
+export POWER_RCX_RULES=$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 sram=sky130_sram_2kbyte_1rw1r_32x512_8
 sram_model=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$sram.v
 export POWER_SRAM_LIB=$build/views/$sram.lib
 export POWER_DB=$odb
-for file in $netlist $odb $liberty $sram_model $POWER_SRAM_LIB; do
+for file in $netlist $odb $liberty $POWER_RCX_RULES $sram_model $POWER_SRAM_LIB; do
   [ -f $file ] || fail "missing $file"
 done
 for tool in yosys verilator openroad jq; do
@@ -240,7 +243,7 @@ echo "idle power: $closed of $gates core root gates closed in the idle window"
 ratio=$(awk -v idle=${cells_mw[idle]} -v full=${cells_mw[workload]} 'BEGIN {
   if (full <= 0) exit 1
   printf "%.2f", 100 * idle / full }') || fail "full-load standard-cell power is not positive"
-echo "idle power: idle ${cells_mw[idle]} mW, full load ${cells_mw[workload]} mW, ratio $ratio% (limit $limit_pct%)"
+echo "idle power: at ss_100C_1v60, max extraction: idle ${cells_mw[idle]} mW, full load ${cells_mw[workload]} mW, ratio $ratio% (limit $limit_pct%)"
 
 failures=""
 awk -v ratio=$ratio -v limit=$limit_pct 'BEGIN { exit !(ratio <= limit) }' \

@@ -1,15 +1,15 @@
-set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set parasitics $::env(POWER_PARASITICS)
 
 # VIEWS
-read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# The SRAM has only its typical view, and its power is left out of the ratio
+read_liberty $::env(POWER_LIBERTY)
 read_liberty $::env(POWER_SRAM_LIB)
 read_db $::env(POWER_DB)
 
 # EXTRACTION
 if {[info exists ::env(POWER_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+  extract_parasitics -ext_model_file $::env(POWER_RCX_RULES)
   write_spef $parasitics
   exit
 }

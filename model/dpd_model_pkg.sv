@@ -311,4 +311,241 @@ package dpd_model_pkg;
     endfunction
   endclass
 
+  // UNDERRUN FLAG
+  // Possible values of a one-bit condition: bit n is set where the value n can hold.
+  localparam bit [1:0] ONLY_0    = 2'b01;
+  localparam bit [1:0] ONLY_1    = 2'b10;
+  localparam bit [1:0] ANY_VALUE = 2'b11;
+
+  // Where a state stands in a ring-requested sequence that quiesces or resets the FIFO
+  localparam bit [1:0] PHASE_BEFORE = 2'd0;
+  localparam bit [1:0] PHASE_HELD   = 2'd1;   // read side quiesced or in reset, no set
+  localparam bit [1:0] PHASE_AFTER  = 2'd2;
+
+  typedef struct packed {
+    bit       flag;
+    bit       started;         // read side past the start level, delivering or behind a closed gate
+    bit       clear_waiting;   // a clear toggle still crossing to the band clock
+    bit [1:0] phase;
+    bit       reset_done;      // the DAC domain reset has cleared the flag in this sequence
+  } underrun_state_t;
+
+  // Every state of one band's flag that the ports leave possible
+  class dpd_underrun_model;
+    underrun_state_t state [$];
+    bit              hold_window;    // a sequence that quiesces the FIFO runs
+    bit              reset_window;   // and it resets the band's DAC domain
+    bit              moved;          // the last step changed the flag in some state
+    int              sets;           // edges that set the flag in every state
+    int              open_sets;      // edges that set it in some states only
+
+    function new();
+      reset();
+      sets = 0;
+      open_sets = 0;
+    endfunction
+
+    // por_n
+    function void reset();
+      underrun_state_t idle;
+      idle = '0;
+      state.delete();
+      state.push_back(idle);
+      hold_window = 1'b0;
+      reset_window = 1'b0;
+      moved = 1'b1;
+    endfunction
+
+    function bit [1:0] values();
+      bit [1:0] seen;
+      seen = 2'b00;
+      foreach (state[n])
+        seen[state[n].flag] = 1'b1;
+      return seen;
+    endfunction
+
+    function void keep_unique(underrun_state_t item, ref underrun_state_t list [$]);
+      foreach (list[n])
+        if (list[n] == item)
+          return;
+      list.push_back(item);
+    endfunction
+
+    // A write of UNDERRUN with this band's bit at 1 has committed
+    function bit post_clear();
+      bit waiting;
+      waiting = 1'b0;
+      foreach (state[n]) begin
+        waiting |= state[n].clear_waiting;
+        state[n].clear_waiting = 1'b1;
+      end
+      return !waiting;
+    endfunction
+
+    // A DAC domain reset, asynchronous to the band clock
+    function underrun_state_t cleared(underrun_state_t item);
+      item.flag = 1'b0;
+      item.started = 1'b0;
+      item.clear_waiting = 1'b0;
+      item.reset_done = 1'b1;
+      return item;
+    endfunction
+
+    // One edge of the free-running band clock. word: the DAC register loaded a word at
+    // the edge. gate, empty, clear: gate enable, FIFO empty as the read side sees it, and
+    // arrival of a waiting clear. The flag is set where the read side has started, the
+    // gate enable is 1, no quiesce runs and the FIFO is empty, and a set wins over a clear
+    // at the same edge. Returns 0 where no state explains the edge.
+    function bit clock(bit word, bit [1:0] gate, bit [1:0] empty, bit [1:0] clear);
+      underrun_state_t next [$];
+      underrun_state_t grown [$];
+      bit              grown_set [$];
+      underrun_state_t item;
+      underrun_state_t base;
+      bit [1:0]        arrive;
+      int              set_count;
+      int              branches;
+
+      moved = 1'b0;
+      set_count = 0;
+      branches = 0;
+      foreach (state[n]) begin
+        arrive = state[n].clear_waiting ? clear : ONLY_0;
+        grown.delete();
+        grown_set.delete();
+        for (int a = 0; a < 2; a++) begin
+          if (!arrive[a])
+            continue;
+          base = state[n];
+          base.clear_waiting = state[n].clear_waiting && a == 0;
+          if (a == 1)
+            base.flag = 1'b0;
+
+          // held by the sequence at this edge, entered now or still held
+          if (hold_window && !word && base.phase != PHASE_AFTER) begin
+            item = base;
+            item.phase = PHASE_HELD;
+            item.started = 1'b0;
+            grown.push_back(item);
+            grown_set.push_back(1'b0);
+            if (reset_window && !item.reset_done) begin
+              grown.push_back(cleared(item));
+              grown_set.push_back(1'b0);
+            end
+          end
+
+          // delivery as usual, before the sequence holds the FIFO or after it lets go
+          if (hold_window && base.phase == PHASE_HELD) begin
+            if (reset_window && !base.reset_done)
+              continue;
+            base.phase = PHASE_AFTER;
+          end
+          if (word) begin
+            item = base;
+            item.started = 1'b1;
+            grown.push_back(item);
+            grown_set.push_back(1'b0);
+            continue;
+          end
+          // what is known of the fill holds only until a sequence takes the FIFO
+          for (int g = 0; g < 2; g++)
+            for (int e = 0; e < 2; e++) begin
+              if (!gate[g] || !(base.phase == PHASE_BEFORE ? empty[e] : 1'b1))
+                continue;
+              // started, gate open and a word present: a word was due
+              if (base.started && g == 1 && e == 0)
+                continue;
+              item = base;
+              if (base.started && g == 1) begin
+                item.flag = 1'b1;
+                item.started = 1'b0;
+              end
+              grown.push_back(item);
+              grown_set.push_back(base.started && g == 1);
+            end
+        end
+        foreach (grown[k]) begin
+          moved |= grown[k].flag != state[n].flag;
+          if (grown_set[k])
+            set_count++;
+          keep_unique(grown[k], next);
+        end
+        if (!word)
+          branches += grown.size();
+      end
+      if (set_count > 0 && set_count == branches)
+        sets++;
+      else if (set_count > 0)
+        open_sets++;
+      if (next.size() == 0) begin
+        // keep following the flag as if the word had been missing from the FIFO
+        void'(clock(word, gate, ANY_VALUE, clear));
+        return 1'b0;
+      end
+      state = next;
+      return 1'b1;
+    endfunction
+
+    // A sequence that quiesces the FIFO, with or without a reset of the DAC domain
+    function void open_window(bit dac_reset);
+      hold_window = 1'b1;
+      reset_window = dac_reset;
+    endfunction
+
+    // The sequence has ended. Every state has been held at some edge, and a reset
+    // band has been cleared. Returns 0 where no state was ever held.
+    function bit close_windows();
+      underrun_state_t next [$];
+      underrun_state_t item;
+      bit [1:0]        previous;
+      bit              held;
+
+      if (!hold_window)
+        return 1'b1;
+      previous = values();
+      foreach (state[n]) begin
+        if (state[n].phase == PHASE_BEFORE)
+          continue;
+        item = state[n];
+        if (reset_window && !item.reset_done)
+          item = cleared(item);
+        item.phase = PHASE_BEFORE;
+        item.reset_done = 1'b0;
+        keep_unique(item, next);
+      end
+      held = next.size() > 0;
+      if (!held) begin
+        item = '0;
+        next.push_back(item);
+      end
+      state = next;
+      hold_window = 1'b0;
+      reset_window = 1'b0;
+      moved = values() != previous;
+      return held;
+    endfunction
+
+    // A STATUS read has shown the flag. Returns 0 where no state has that value, and
+    // then takes the value as read.
+    function bit adopt(bit value);
+      underrun_state_t next [$];
+      underrun_state_t item;
+      foreach (state[n])
+        if (state[n].flag == value)
+          keep_unique(state[n], next);
+      moved = 1'b0;
+      if (next.size() > 0) begin
+        state = next;
+        return 1'b1;
+      end
+      foreach (state[n]) begin
+        item = state[n];
+        item.flag = value;
+        keep_unique(item, next);
+      end
+      state = next;
+      return 1'b0;
+    endfunction
+  endclass
+
 endpackage

@@ -17,7 +17,11 @@ module dpd_band_fifo (
   input  logic        hold,           // ring domain quiesce request
   output logic        hold_ack,
   output logic [31:0] dac_data,
-  output logic        dac_valid
+  output logic        dac_valid,
+
+  // UNDERRUN FLAG
+  input  logic        underrun_clear_tgl, // ring domain, each change clears the flag
+  output logic        underrun            // sticky, on the free-running band clock
 );
 
   localparam int DEPTH = 32;
@@ -42,6 +46,10 @@ module dpd_band_fifo (
   logic       empty;
   logic       primed;
   logic       load;
+  logic       underrun_set;
+  logic       underrun_clear_sync;
+  logic       underrun_clear_seen;
+  logic [2:0] underrun_recent;      // sets of the last three band clock edges
 
   // WRITE POINTER
   always_comb begin
@@ -172,6 +180,39 @@ module dpd_band_fifo (
     end else begin
       dac_valid <= load;
       hold_ack  <= hold_sync;
+    end
+  end
+
+  // UNDERRUN FLAG
+  // Set at the edge where the primed read side, with its gate open and no
+  // quiesce in progress, finds the FIFO empty: the edge at which primed falls
+  // for that reason. A change of the ring's clear toggle, seen through a
+  // two-stage synchroniser, clears it at the third or fourth band clock edge
+  // after the toggle changes. The sets of the three edges before the clear are
+  // kept, so a clear never takes back a set made after the toggle changed, and
+  // a set at the clear's own edge wins.
+  assign underrun_set = gate_enable && primed && empty && !hold_sync;
+
+  dpd_sync u_underrun_clear_sync (
+    .clk   (dac_clk),
+    .rst_n (dac_rst_n),
+    .d     (underrun_clear_tgl),
+    .q     (underrun_clear_sync)
+  );
+
+  always_ff @(posedge dac_clk or negedge dac_rst_n) begin
+    if (!dac_rst_n) begin
+      underrun_clear_seen <= 1'b0;
+      underrun_recent     <= '0;
+      underrun            <= 1'b0;
+    end else begin
+      underrun_clear_seen <= underrun_clear_sync;
+      underrun_recent     <= {underrun_recent[1:0], underrun_set};
+      if (underrun_set) begin
+        underrun <= 1'b1;
+      end else if (underrun_clear_sync != underrun_clear_seen) begin
+        underrun <= |underrun_recent;
+      end
     end
   end
 

@@ -66,6 +66,7 @@ module dpd_core #(
   logic [3:0] frame_cycle;
   logic       bank_request;
   logic       bank_load;
+  logic [LANES:0] lane_bank;       // bank_request, then each lane's bank bit
   logic       result_load;
   logic [1:0] synthesis_load;
   logic [1:0] synthesis_subband;
@@ -88,7 +89,7 @@ module dpd_core #(
     .frame_cycle       (frame_cycle),
     .bank_request      (bank_request),
     .bank_load         (bank_load),
-    .bank_ack          (bank_ack),
+    .lane_banks        (lane_bank[LANES:1]),
     .result_load       (result_load),
     .synthesis_load    (synthesis_load),
     .synthesis_subband (synthesis_subband),
@@ -161,7 +162,6 @@ module dpd_core #(
   // BASIS GENERATOR
   logic [LANES:0][8:0]   lane_address;
   logic [LANES:0]        lane_read;
-  logic [LANES:0]        lane_bank;
   logic [LANES-1:0][31:0] lane_term;
 
   dpd_basis #(

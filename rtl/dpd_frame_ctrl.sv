@@ -17,7 +17,7 @@ module dpd_frame_ctrl #(
   output logic [3:0] frame_cycle,
   output logic       bank_request,
   output logic       bank_load,
-  input  logic       bank_ack,
+  input  logic [LANES-1:0] lane_banks,  // bank bit of each lane, lane 0 first
   input  logic       result_load,
   output logic [1:0] synthesis_load,
   output logic [1:0] synthesis_subband,
@@ -97,7 +97,10 @@ module dpd_frame_ctrl #(
   logic [5:0] lanes_count_next;
   logic       swap_pending;
 
-  assign swap_pending = bank_request != bank_ack;
+  // A swap is pending until every lane holds the requested bank, so a request
+  // that changes back while a bank bit is still moving down the lanes keeps
+  // the gate open until the lanes agree again.
+  assign swap_pending = lane_banks != {LANES{bank_request}};
 
   always_comb begin
     if (handoff[1]) begin

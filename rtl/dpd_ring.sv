@@ -21,6 +21,8 @@ module dpd_ring #(
   input  logic        bank_ack,
   input  logic [3:0]  gate_en,          // core gates {coef write, lanes, band B, band A}
   input  logic [3:0]  domain_rst_n,     // {obs, dacb, daca, core}
+  input  logic [1:0]  underrun,         // sticky underrun flags {B, A}
+  output logic [1:0]  underrun_clear_tgl,
 
   // COEFFICIENT ACCESS
   output logic        coef_req_tgl,
@@ -57,6 +59,7 @@ module dpd_ring #(
   localparam logic [7:0] ADDR_COEF_ADDR = 8'h04;
   localparam logic [7:0] ADDR_COEF_DATA = 8'h05;
   localparam logic [7:0] ADDR_COEF_CMD  = 8'h06;
+  localparam logic [7:0] ADDR_UNDERRUN  = 8'h07;
   localparam logic [7:0] ADDR_CAP_CTRL  = 8'h08;
   localparam logic [7:0] ADDR_CAP_ADDR  = 8'h09;
   localparam logic [7:0] ADDR_CAP_DATA  = 8'h0a;
@@ -99,6 +102,7 @@ module dpd_ring #(
   logic        commit;
 
   logic [3:0]  ctrl;
+  logic [3:0]  ctrl_next;
   logic [10:0] coef_address_register;
   logic        coef_ack_sync;
   logic        coef_done;
@@ -106,9 +110,10 @@ module dpd_ring #(
   logic        bank_ack_sync;
   logic [3:0]  gate_en_sync;
   logic [3:0]  domain_rst_sync;
+  logic [1:0]  underrun_sync;
   logic        swap_pending;
   logic [2:0]  stop_pending;
-  logic [19:0] status_word;
+  logic [21:0] status_word;
 
   // INPUT REGISTERS
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -153,7 +158,7 @@ module dpd_ring #(
   assign header_here     = (mid_position == 3'd0) && header_request && (header_hop == 6'd0);
   assign address_present = (in_position == 3'd1);
 
-  assign swap_pending = (ctrl[3] != bank_ack_sync);
+  assign swap_pending = (ctrl[3] != bank_ack_sync) || (bank_sel != bank_ack_sync);
   assign stop_pending = ctrl[2:0] ^ running_sync;
 
   // STATUS OF A SERVED PACKET
@@ -190,6 +195,11 @@ module dpd_ring #(
             status = STATUS_BUSY;
           end
         end
+        ADDR_UNDERRUN: begin
+          if (!header_write) begin
+            status = STATUS_REFUSED;
+          end
+        end
         ADDR_CAP_CTRL: begin
           if (!header_write) begin
             status = STATUS_REFUSED;
@@ -219,7 +229,8 @@ module dpd_ring #(
   end
 
   // READ VALUE
-  assign status_word = {gate_en_sync,
+  assign status_word = {underrun_sync,
+                        gate_en_sync,
                         reset_running,
                         coef_busy,
                         capture_state,
@@ -233,7 +244,7 @@ module dpd_ring #(
     case (in_data)
       ADDR_ID:        read_value = IDENTITY;
       ADDR_CTRL:      read_value = {28'd0, ctrl};
-      ADDR_STATUS:    read_value = {12'd0, status_word};
+      ADDR_STATUS:    read_value = {10'd0, status_word};
       ADDR_RESET:     read_value = {28'd0, reset_set};
       ADDR_COEF_ADDR: read_value = {21'd0, coef_address_register};
       ADDR_COEF_DATA: read_value = coef_wdata;
@@ -311,17 +322,30 @@ module dpd_ring #(
   assign commit     = (in_position == 3'd5) && packet_serve && packet_write && packet_ok;
 
   // CONTROL REGISTER
+  assign ctrl_next = (commit && packet_address == ADDR_CTRL) ? write_word[3:0] : ctrl;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ctrl <= '0;
-    end else if (commit && packet_address == ADDR_CTRL) begin
-      ctrl <= write_word[3:0];
+    end else begin
+      ctrl <= ctrl_next;
     end
   end
 
   assign band_on  = ctrl[1:0];
   assign obs_run  = ctrl[2];
-  assign bank_sel = ctrl[3];
+
+  // BANK REQUEST
+  // The core's bank request takes CTRL.bank_sel only while the last lane holds
+  // the previous request, so the request never changes while a bank bit is
+  // still moving down the lanes. A value written during a swap waits for it.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bank_sel <= 1'b0;
+    end else if (bank_sel == bank_ack_sync) begin
+      bank_sel <= ctrl_next[3];
+    end
+  end
 
   // RESET REQUEST
   assign reset_start = commit && (packet_address == ADDR_RESET) && (write_word[3:0] != 4'd0);
@@ -331,6 +355,17 @@ module dpd_ring #(
   assign capture_start         = commit && (packet_address == ADDR_CAP_CTRL) && write_word[0];
   assign capture_address_load  = commit && (packet_address == ADDR_CAP_ADDR);
   assign capture_address_value = write_word[9:0];
+
+  // UNDERRUN CLEAR
+  // A write of 1 to bit 0 (A) or 1 (B) changes that band's clear toggle, which
+  // the band's FIFO takes as a clear of its flag.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      underrun_clear_tgl <= '0;
+    end else if (commit && packet_address == ADDR_UNDERRUN) begin
+      underrun_clear_tgl <= underrun_clear_tgl ^ write_word[1:0];
+    end
+  end
 
   // COEFFICIENT ACCESS
   dpd_sync u_coef_ack_sync (
@@ -416,6 +451,15 @@ module dpd_ring #(
       .rst_n (ring_rst_n),
       .d     (domain_rst_n[i]),
       .q     (domain_rst_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : gen_underrun_sync
+    dpd_sync u_sync (
+      .clk   (ring_clk),
+      .rst_n (ring_rst_n),
+      .d     (underrun[i]),
+      .q     (underrun_sync[i])
     );
   end
 

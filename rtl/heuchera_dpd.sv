@@ -63,6 +63,8 @@ module heuchera_dpd #(
   logic        obs_reset_begin;
   logic [1:0]  read_hold;
   logic [1:0]  read_hold_ack;
+  logic [1:0]  underrun;
+  logic [1:0]  underrun_clear_tgl;
   logic [1:0]  write_hold;
   logic [1:0]  write_hold_ack;
 
@@ -148,6 +150,8 @@ module heuchera_dpd #(
     .bank_ack              (bank_ack),
     .gate_en               (gate_en),
     .domain_rst_n          ({obs_rst_n, dacb_rst_n, daca_rst_n, core_rst_n}),
+    .underrun              (underrun),
+    .underrun_clear_tgl    (underrun_clear_tgl),
     .coef_req_tgl          (coef_req_tgl),
     .coef_write            (coef_write),
     .coef_lane             (coef_lane),
@@ -253,7 +257,9 @@ module heuchera_dpd #(
     .hold        (read_hold[0]),
     .hold_ack    (read_hold_ack[0]),
     .dac_data    ({dac_a_i, dac_a_q}),
-    .dac_valid   (dac_a_valid)
+    .dac_valid   (dac_a_valid),
+    .underrun_clear_tgl (underrun_clear_tgl[0]),
+    .underrun    (underrun[0])
   );
 
   dpd_band_fifo u_fifo_b (
@@ -271,7 +277,9 @@ module heuchera_dpd #(
     .hold        (read_hold[1]),
     .hold_ack    (read_hold_ack[1]),
     .dac_data    ({dac_b_i, dac_b_q}),
-    .dac_valid   (dac_b_valid)
+    .dac_valid   (dac_b_valid),
+    .underrun_clear_tgl (underrun_clear_tgl[1]),
+    .underrun    (underrun[1])
   );
 
   // CAPTURE

@@ -80,3 +80,8 @@ reason = "coefficient request payload, held by the ring while the access is busy
 scheme = "qualified"
 from = ["coef_rdata"]
 reason = "coefficient read data, held by the port from its acknowledge toggle until the next request and taken by the ring once the acknowledge is synchronised"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.underrun", "u_fifo_b.underrun", "u_fifo_a.u_underrun_clear_sync.d", "u_fifo_b.u_underrun_clear_sync.d"]
+reason = "underrun flags, registers on their band clock, into two-stage dpd_sync chains on ring_clk for STATUS, and the ring's clear toggles into two-stage dpd_sync chains on the band clocks, all reset to 0"
