@@ -24,7 +24,7 @@ band on or off         bit 5 (A) or 6 (B) is 0          7 cycles (350 ns)
 ``obs_run`` change     bit 7 is 0                       5 cycles (250 ns) while
                                                         obs_clk runs
 ``COEF_CMD``           bit 14 is 0                      6 cycles (300 ns)
-``bank_sel`` change    bit 4 is 0                       9 cycles (450 ns)
+``bank_sel`` change    bit 4 is 0                       9 cycles (450 ns) per swap
 ``CAP_CTRL`` start     bits 13:12 are 2 or 3            1,028 obs_clk and 5 ring_clk
                                                         cycles (23.1 us at 45 MHz)
 ``RESET`` write        bit 15 is 0, then bits 11:4      11 to 46 cycles, then 5 more
@@ -80,14 +80,16 @@ need not wait for it. The last value written wins.
 DAC underrun flags
 ------------------
 
-From release 1.2 each band has a sticky underrun flag, ``STATUS`` bit 20 for
+Each band has a sticky underrun flag, ``STATUS`` bit 20 for
 band A and bit 21 for band B. A flag is set when the band's DAC read side has
 started and finds its FIFO empty while the band is on. That is the first edge
 of each gap that an underrun puts into the DAC stream. The wait for the first
 8 words after a start or a reset sets nothing, and neither does a band
 switched off in ``CTRL`` or held by a reset sequence. A burst whose input
 stops while ``band_on`` is still 1 runs the FIFO empty and sets the flag. A
-band switched off while its FIFO still holds words does not.
+band switched off while its FIFO still holds words does not, but one
+restarted before its read side had started, or with its FIFO empty, can set it
+once after the restart.
 
 #. Read ``STATUS``. A flag shows there within 3 cycles of being set.
 #. To clear, write ``UNDERRUN`` with bit 0 (A) or bit 1 (B) at 1 and poll as
@@ -96,11 +98,11 @@ band switched off while its FIFO still holds words does not.
 
 We clear both flags once a burst has started and read them before the band is
 switched off, so that a 1 marks a gap inside the burst. The write is served at
-any time, during a reset sequence as well. An underrun at the edge at which the
-clear arrives keeps the flag at 1, so a flag that still reads 1 at the limit
-marks a new underrun. Both flags are 0 after ``por_n``, and a reset of a band's
-DAC domain (``RESET`` bit 1 or 2) clears that band's flag. A core reset alone
-keeps both. The flags have no effect on the streams.
+any time, during a reset sequence as well. The write never clears an underrun
+that follows its commit, so a flag that still reads 1 at the limit marks an
+underrun at or after the commit. Both flags are 0 after ``por_n``, and a reset
+of a band's DAC domain (``RESET`` bit 1 or 2) clears that band's flag. A core
+reset alone keeps both. The flags have no effect on the streams.
 
 Observation clock and capture
 -----------------------------
@@ -135,8 +137,8 @@ core_clk for a set with daca or dacb but not core. It waits while such a
 clock is stopped.
 
 During a sequence ``COEF_CMD`` is BUSY if core is in the set and
-``CAP_CTRL`` is BUSY if obs is. A ``CTRL`` write is accepted and applied as
-each domain leaves reset. ``CTRL`` itself is kept, so the bands and obs come
+``CAP_CTRL`` is BUSY if obs is. A ``CTRL`` write is accepted, taken at once by a
+domain not yet in reset and by a domain in reset as it leaves reset. ``CTRL`` itself is kept, so the bands and obs come
 back as it says. A core reset loses every sample in flight on both bands and
 restarts the lanes on bank 0, which then follow ``bank_sel`` (bit 4 until
 they do). A daca or dacb reset loses the words queued for that band's DAC.

@@ -261,6 +261,9 @@ What the chip provides
   capture, stopped only once firmware has closed the obs gate.
 * Port paths within the outside delays above, counted from the block's mean
   clock arrival in the hand-off SDC.
+* Each band's source pauses with its band, because a band accepts at most
+  four samples per frame and never catches up on samples held back during a
+  stop.
 * ``por_n``, low for at least 100 ns, shared with every other node of the
   ring, and DACs that ignore the band clock edge nearest its fall.
 * ``VDD`` and ``VSS`` on met5 at all 134 strap ends, with the chip grid's drop

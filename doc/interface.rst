@@ -71,7 +71,8 @@ keeps a count of held samples (0 to 4). ``in_X_ready`` is 1 in the cycle after
 an edge exactly when all of the following hold at that edge:
 
 * ``band_on`` of the band, as synchronised into the core, is 1, the band is
-  not held by a reset sequence, and the band's core clock gate is open,
+  not held by a reset sequence (from step 3 until its quiesce request drops
+  in step 6), and the band's core clock gate is open,
 * the count after the edge is below 3, or it is 3 while the FIFO has credit for
   a whole block and the cycle after the edge is not frame cycle 15.
 
@@ -115,16 +116,20 @@ Start level and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read side of the FIFO starts delivering once its synchronised fill reaches
-8 words. It then delivers one word per band clock edge while words are
-present. When the FIFO runs empty it delivers nothing until the fill reaches 8
-again. An underrun is thus a gap of valid low in the stream, never a repeated
-or invented word. At the sustained rate of four samples per frame the FIFO
-does not run empty once it has started.
+8 words. The first word loads at the fourth band clock edge after the
+core_clk edge that writes the eighth word, or the fifth when the synchroniser
+takes one edge more. The read side then delivers one word per band clock edge
+while words are present. When the FIFO runs empty it delivers nothing until
+the fill reaches 8 again. An underrun is thus a gap of valid low in the
+stream, never a repeated or invented word. At the sustained rate of four
+samples per frame the FIFO does not run empty once it has started. A band
+stopped before its read side had started can run empty once after the
+restart, which sets the underrun flag.
 
 Underrun flags
 ~~~~~~~~~~~~~~
 
-From release 1.2 each band has a sticky underrun flag, shown in ``STATUS``
+Each band has a sticky underrun flag, shown in ``STATUS``
 bit 20 (band A) and bit 21 (band B) and cleared through ``UNDERRUN``. The
 flag is a register on the free-running band clock.
 
@@ -139,18 +144,20 @@ Set
   stopped by ``CTRL`` does not set it, because its gate enable is 0, and a
   band stopped by a reset sequence does not, because its read side is
   quiesced. Neither does the wait for the first 8 words after a reset, a
-  quiesce or a start.
+  quiesce or a start. A stop keeps the read side started, so a band
+  restarted with its FIFO empty sets the flag at its first enabled edge.
 Clear
   A write of ``UNDERRUN`` with bit 0 (A) or bit 1 (B) at 1 clears that
-  band's flag. A 0 in a bit leaves that flag as it is. The write changes a
-  toggle of the ring domain, which reaches the band clock through a
-  two-stage synchroniser, and the flag is 0 after the third band clock edge
-  that follows the ring_clk edge at which the write commits. It takes one
-  edge more only when the commit falls so close to a band clock edge that
-  the first stage misses it. Clearing a flag that is 0 does nothing.
-Set and clear in one cycle
-  Where the set condition holds at the band clock edge at which a clear
-  arrives, the flag stays 1. An underrun is never lost to a clear.
+  band's flag, and a 0 in a bit leaves that flag as it is. The write
+  changes a toggle of the ring domain, which reaches the band clock through
+  a two-stage synchroniser. An underrun at any band clock edge after the
+  ring_clk edge at which the write commits is never cleared by that write,
+  and the flag stays 1. One at the band clock edge at or just before the
+  commit may be cleared or kept. Earlier underruns are cleared, and the
+  flag is 0 after the third band clock edge that follows the commit,
+  provided no new underrun occurs. One edge more is needed when the commit
+  falls so close to a band clock edge that the first stage misses it.
+  Clearing a flag that is 0 does nothing.
 Reset
   The flag is 0 after ``por_n`` and after a reset of its band's DAC domain
   (``RESET`` bit 1 for band A, bit 2 for band B). A core reset alone does
@@ -178,7 +185,8 @@ Ring
 
 The ring is a byte stream. ``ring_in_frame`` marks byte 0 of a packet. Every
 byte, with its frame bit, leaves on ``ring_out`` exactly 3 ring_clk cycles
-after it enters. Bytes outside packets pass unchanged.
+after it enters (sampled at edge ``e``, driven on ``ring_out`` at edge
+``e+2``). Bytes outside packets pass unchanged.
 
 A packet has six bytes:
 
@@ -215,9 +223,9 @@ Code    Name         Meaning
 The status is decided as the header leaves, from the state at that edge. A
 served read replaces the four data bytes with the register value taken at the
 same edge, or with zeros if the status is not OK. A served write passes its
-data bytes unchanged and commits when byte 5 arrives, only with status OK. A
-packet cut short by a new frame bit before byte 5 commits nothing. Served
-headers pass unchanged.
+data bytes unchanged and commits at the ring_clk edge after the one that
+samples byte 5, only with status OK. A packet cut short by a new frame bit
+before byte 5 commits nothing. Served headers pass unchanged.
 
 Registers
 ---------
@@ -232,7 +240,7 @@ Address  Name           Access  Notes
 0x04     ``COEF_ADDR``  RW      a write is BUSY while a coefficient access is pending
 0x05     ``COEF_DATA``  RW      BUSY both ways while a coefficient access is pending
 0x06     ``COEF_CMD``   W       see Coefficient access
-0x07     ``UNDERRUN``   W       from release 1.2, always served, see Underrun flags
+0x07     ``UNDERRUN``   W       always served, see Underrun flags
 0x08     ``CAP_CTRL``   W       see Capture
 0x09     ``CAP_ADDR``   RW      always served
 0x0A     ``CAP_DATA``   R       see Capture
@@ -286,7 +294,8 @@ read 0 and are ignored on write.
      - bank of the last lane
    * - 4
      - swap pending
-     - ``CTRL.bank_sel`` differs from bit 3
+     - ``CTRL.bank_sel`` differs from bit 3, or the lanes have not yet
+       followed the last value written
    * - 5
      - band A pending
      - ``CTRL.band_on_a`` differs from bit 0
@@ -322,10 +331,10 @@ read 0 and are ignored on write.
      - {coefficient write, basis and lanes, band B, band A}
    * - 20
      - band A underrun
-     - sticky, from release 1.2 (see Underrun flags)
+     - sticky (see Underrun flags)
    * - 21
      - band B underrun
-     - sticky, from release 1.2
+     - sticky
 
 Bits 0 to 3, 8 to 11 and 16 to 21 come from other clock domains through
 two-stage synchronisers, so they follow their source by up to three ring_clk
@@ -387,7 +396,8 @@ When the bit is set again, the DAC gate enable rises at the third daca_clk
 edge. Delivery resumes with the next word of the stream if the read side had
 started, or once the fill reaches 8 if it had not. In the core the band gate
 opens at the third core_clk edge and ``in_a_ready`` can rise at the fourth,
-under the rules of Band input. The partial block is completed by the next
+or at the third while the band gate is still open from the stop, under the
+rules of Band input. The partial block is completed by the next
 transfers. ``STATUS`` shows the change within the same 7 ring_clk cycles.
 
 Bits 5 to 7 of ``STATUS`` compare ``CTRL`` with the DAC or obs gate only. The
@@ -422,8 +432,9 @@ three ring_clk edges back), and a read result is then in ``COEF_DATA``.
 
 ``COEF_CMD`` is REFUSED when ``COEF_ADDR`` names a lane of ``LANES`` or above,
 and BUSY while an access is pending, while a bank swap is pending, or while a
-reset sequence that includes core runs. The status is decided from the header,
-before the data arrives, so 00 and 11 are answered OK and start nothing.
+reset sequence that includes core runs. REFUSED takes precedence over BUSY.
+The status is decided from the header, before the data arrives, so 00 and 11
+are answered OK and start nothing.
 
 Bank swap
 ~~~~~~~~~
@@ -440,8 +451,11 @@ acknowledgement (``STATUS`` bit 3) follows when the last lane has switched,
 ``LANES - 1`` edges later, and bit 4 (swap pending) is 1 until it arrives.
 That takes at most 9 ring_clk cycles (450 ns: 3 core_clk edges to synchronise,
 up to 17 to frame edge 7, 3 more to the last lane at ``LANES = 4``, and three
-ring_clk edges back). A swap completes whether or not either band is running.
-After it the previous active bank is the shadow bank.
+ring_clk edges back). A ``bank_sel`` written while a swap is pending waits
+for that swap to complete, and bit 4 stays 1 until every lane holds the last
+value written, so the 9-cycle bound applies to each swap in turn. A swap
+completes whether or not either band is running. After it the previous active
+bank is the shadow bank.
 
 Capture
 -------
@@ -455,22 +469,26 @@ State     Entered by                          ``CAP_DATA`` read
 IDLE      power-on, obs reset when not BUSY   REFUSED, data 0
 BUSY      accepted start                      BUSY, data 0, pointer unchanged
 DONE      writer finished word 1023           OK, sample at ``CAP_ADDR``, then
-                                              ``CAP_ADDR`` + 1
-ABORTED   obs gate closed or obs reset        REFUSED, data 0
-          while BUSY
+                                              ``CAP_ADDR`` + 1 (stepped once the
+                                              address byte has arrived, even if
+                                              the packet is then cut short)
+ABORTED   obs gate closing while writing,     REFUSED, data 0
+          or obs reset while BUSY
 ========  ==================================  =====================================
 
 A start in IDLE, DONE or ABORTED is accepted. The ring takes references of the
 writer's done and abort toggles at that cycle and enters BUSY, so a result
 from an earlier capture can never complete the new one. The writer starts at
 word 0 at the third obs_clk edge after the start (two edges to synchronise it)
-if the obs gate is open, or at the first edge after the gate opens. Word 0 is
-the sample registered at that edge. The writer then stores one sample per
-obs_clk cycle and reports done after word 1023 (22.8 us of
-obs_clk). DONE is entered one ring_clk cycle after the done report, once the
-word at ``CAP_ADDR`` has been fetched. A write of ``CAP_ADDR`` is served in
-every state and in DONE fetches the new word at once, well before the next
-packet can read it.
+if the obs gate is open, or at the first edge after the gate opens. A start
+made with the gate closed waits in BUSY. Word 0 is the sample registered at
+that edge. The writer then stores one sample per obs_clk cycle and reports
+done after word 1023 (22.8 us of obs_clk). A word is stored at the gated
+obs_clk edge after the one that registers it, so a gate that closes before
+word 1023 is stored aborts the capture. DONE is entered one ring_clk cycle
+after the done report, once the word at ``CAP_ADDR`` has been fetched. A
+write of ``CAP_ADDR`` is served in every state and in DONE fetches the new
+word at once, well before the next packet can read it.
 
 Resets
 ------
@@ -544,7 +562,8 @@ core          Both DAC read sides stop before the reset. Both streams lose the
               four core_clk edges after the release. The frame counter restarts
               at frame cycle 0. The lanes restart on bank 0 and follow
               ``CTRL.bank_sel`` at the first frame edge 7, so ``STATUS`` can show
-              a swap pending for that long.
+              a swap pending for that long. A ``bank_sel`` written in that time
+              waits until the swap to the earlier value has completed.
 daca          The band A read side stops, the core stops accepting band A and
               drains it, and then the band A FIFO read side and DAC registers
               are reset. The band A stream loses the words in
@@ -569,8 +588,8 @@ What the DAC can receive around a reset
 
 * A ring-requested reset of core, daca or dacb alone stops the DAC read side
   on a band clock edge before any reset is asserted, so valid falls cleanly and
-  no word with valid high is outside the stream. The data outputs may change to
-  0 at any time while valid is 0.
+  no word with valid high is outside the stream. The data outputs hold their
+  value, and only their own DAC domain's reset or ``por_n`` clears them.
 * When a band's FIFO has both sides in one sequence (core with daca, or core
   with dacb), that band is not quiesced and its valid and data are cleared
   asynchronously, as under ``por_n``.
@@ -720,6 +739,8 @@ bank swap against lane reads                  every subband sample of a frame us
                                               change lands on a frame boundary
 bank swap against a coefficient access        a ``CTRL`` write is BUSY while an access is pending,
                                               and ``COEF_CMD`` is BUSY while a swap is pending
+``bank_sel`` write while a swap is pending    that swap completes first, then the lanes follow the
+                                              last value written
 coefficient write to the active bank          impossible, port 0 reaches only the shadow macro
 coefficient command during a core reset       BUSY for the whole sequence
 ``CAP_DATA`` read during a capture            BUSY, data 0, ``CAP_ADDR`` unchanged
@@ -732,9 +753,15 @@ stop or start request while one is pending    the last value written wins
 ``RESET`` write while a sequence runs         BUSY, nothing starts
 reset sequence during a ring access           the ring is never in the set, so packets pass and
                                               are served as usual
-``CTRL`` write during a reset sequence        accepted, applied as each domain leaves reset
+``CTRL`` write during a reset sequence        accepted, taken at once by a domain not in reset
+                                              (during the quiesce steps as well) and by a domain
+                                              in reset as it leaves reset
+obs reset against an ``obs_run`` clear        ABORTED or IDLE, free
+obs reset against the capture's last word     ABORTED or IDLE, free
 ``por_n`` during a packet                     the packet is lost, nothing commits
-underrun flag set and cleared at one edge     the flag stays 1
+underrun against an ``UNDERRUN`` write        the flag stays 1 for an underrun after the commit,
+                                              free for one at the band clock edge at or just
+                                              before it
 ``UNDERRUN`` write with a band clock stopped  the clear waits in the toggle and arrives when the
                                               band clock runs
 two domains in one ``RESET`` write            one sequence for the whole set

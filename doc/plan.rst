@@ -296,8 +296,11 @@ is the last lane's bit, which changes at frame edge ``6 + LANES``.
 term read of a present block. Each macro has its own register for
 ``addr1[8:7]`` beside those pins, loaded only by reads of that macro, so the
 idle bank's upper address bits hold still. The basis-and-lanes clock gate is
-held open from a change of ``bank_sel`` until ``bank_ack`` follows, so a swap
-completes even with both bands idle.
+held open while any lane's bank bit differs from the core's synchronised
+``bank_sel`` request, so a swap completes even with both bands idle. The ring
+passes a new ``CTRL.bank_sel`` to the core only once the synchronised
+``bank_ack`` equals the previous request, so every swap completes before the
+next one starts.
 
 Band FIFO and depth
 -------------------
