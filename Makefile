@@ -42,7 +42,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power handoff ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power bench_lanes handoff ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -134,56 +134,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(VIEWS) $(STAMPS)/gds
 	$(TIMED) $(PYTHON_EXE) flow/gds.py --def $< --top heuchera_dpd --map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --out $@
 
-# FUNCTIONAL ECO: UNDERRUN FLAGS
-# The released layout stays as the stages above build it. The ECO patches copies of the RTL and
-# the bench, synthesises the copy, and copies the cones of the changed registers into the
-# released final database.
-ECO_NAME = underrun
-ECO_DIR = $(BUILD_DIR)/eco_$(ECO_NAME)
-ECO_SOURCES = $(ECO_DIR)/src
-ECO_PATCHES = eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/bench.patch
-SLOW_LIB = $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-eco_sources_INPUTS = $(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.sv))
-eco_synth_INPUTS = flow/synth.tcl
-eco_cones_INPUTS = flow/eco_cones.py
-eco_place_INPUTS = flow/eco_place.tcl flow/eco_overlaps.py $(CORNERS) $(SDC)
-eco_route_INPUTS = flow/eco_route.tcl flow/eco_route.sh $(SETTINGS)
-
-.PHONY: eco_sources eco_$(ECO_NAME)
-eco_sources: $(ECO_SOURCES)/patched
-eco_$(ECO_NAME): $(ECO_DIR)/final.gds
-
-$(ECO_SOURCES)/patched: $(STAMPS)/eco_sources
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_DIR)/synth.v: $(ECO_SOURCES)/patched $(STAMPS)/eco_synth | $(VIEWS)
-	@mkdir -p $(ECO_DIR)/logs
-	ln -sfn ../views $(ECO_DIR)/views
-	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(RTL_FILES))" \
-	  $(TIMED) $(YOSYS) -c flow/synth.tcl -l $(ECO_DIR)/logs/synth.log
-
-$(ECO_DIR)/%.json: $(ECO_DIR)/synth.v $(BUILD_DIR)/synth.v
-	$(YOSYS) -p "read_liberty -lib $(SLOW_LIB); read_liberty -lib $(BUILD_DIR)/views/$(SRAM).lib; \
-	  read_verilog $(if $(filter released,$*),$(BUILD_DIR),$(ECO_DIR))/synth.v; write_json $@"
-
-$(ECO_DIR)/edits.txt: $(ECO_DIR)/released.json $(ECO_DIR)/changed.json $(STAMPS)/eco_cones
-	$(TIMED) python3 flow/eco_cones.py --released $(ECO_DIR)/released.json --changed $(ECO_DIR)/changed.json \
-	  --liberty $(SLOW_LIB) --prefix eco_$(ECO_NAME) --work $(ECO_DIR) --edits $@ --report $(ECO_DIR)/cones.txt
-
-$(ECO_DIR)/placed.odb: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(ECO_DIR)/edits.txt $(STAMPS)/eco_place
-	ECO_DIR=$(ECO_DIR) ECO_PREFIX=eco_$(ECO_NAME) $(TIMED) $(OPENROAD) -log $(ECO_DIR)/logs/eco_place.log flow/eco_place.tcl
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/placed.odb $(STAMPS)/eco_route
-	ECO_DIR=$(ECO_DIR) $(TIMED) bash flow/eco_route.sh
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(VIEWS) $(STAMPS)/gds
-	$(TIMED) $(PYTHON_EXE) flow/gds.py --def $< --top heuchera_dpd --map $(LAYER_MAP) \
-	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --out $@
-
 # REPORTS
 $(BUILD_DIR)/reports/timing_placed_%_ss.txt: $(BUILD_DIR)/placed.odb flow/timing.tcl $(SETTINGS) $(SDC)
 	MODE=$* STAGE=placed CORNER=ss $(TIMED) $(OPENROAD) -log $(LOGS)/timing_placed_$*_ss.log flow/timing.tcl
@@ -241,31 +191,12 @@ idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
 	POWER_NETLIST=$(BUILD_DIR)/final.v POWER_DB=$(BUILD_DIR)/final.odb POWER_DIR=$(BUILD_DIR)/idle_power \
 	  $(TIMED) bash flow/idle_power.sh
 
-# OWN CHECKS ON THE ECO'S LAYOUT
-# The floorplan rules read the ECO's placed database, with the utilization of the placement
-# stage reported and not judged. The new registers stay out of the scan chains, as the list in
-# eco/ says.
-SCAN_LEFT_OUT = eco/$(ECO_NAME)/scan_left_out.txt
-.PHONY: eco_check_floorplan eco_scan_shift eco_four_state eco_clock_skew eco_idle_power
-
-eco_check_floorplan: $(ECO_DIR)/placed.odb
-	CHECK_DB=$(ECO_DIR)/placed.odb CHECK_AFTER_TREE=1 SCAN_LEFT_OUT=$(SCAN_LEFT_OUT) \
-	  $(OPENROAD) -log $(ECO_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
-
-eco_scan_shift: $(ECO_DIR)/final.v
-	NETLIST=$(ECO_DIR)/final.v CHAINS=$(BUILD_DIR)/reports/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/scan_sim \
-	  SCAN_LEFT_OUT=$(SCAN_LEFT_OUT) $(TIMED) python3 flow/scan_shift.py
-
-eco_four_state: $(ECO_DIR)/final.v
-	NETLIST=$(ECO_DIR)/final.v FOUR_STATE_DIR=$(ECO_DIR)/four_state $(TIMED) bash flow/four_state.sh
-
-eco_clock_skew: $(ECO_DIR)/final.odb $(VIEWS)
-	CLOCK_DB=$(ECO_DIR)/final.odb CLOCK_SKEW_DIR=$(ECO_DIR)/clock_skew \
-	  $(TIMED) openroad -threads 2 -no_init -exit -log $(ECO_DIR)/logs/clock_skew.log flow/clock_skew.tcl
-
-eco_idle_power: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(VIEWS)
-	POWER_NETLIST=$(ECO_DIR)/final.v POWER_DB=$(ECO_DIR)/final.odb POWER_DIR=$(ECO_DIR)/idle_power \
-	  DESIGN_JSON=eco/$(ECO_NAME)/design.json $(TIMED) bash flow/idle_power.sh
+# BENCH AT FOUR LANES
+# The sign-off bench builds the design's LANES = 2 only, and a bank bit that moves down the
+# lanes shows its faults only with more of them.
+bench_lanes:
+	@mkdir -p $(LOGS)
+	BENCH_DIR=$(BUILD_DIR)/bench_lanes4 $(TIMED) bash flow/bench_lanes.sh 4
 
 # HAND-OFF VIEWS
 # Built from the final views, one corner a session. The func run at each corner extracts the SPEF

@@ -23,10 +23,9 @@ step() {
 # FUNCTION
 step "bench, coverage and mutants" signoff run -j 4 $config --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# ECO SOURCES AND BENCH
-# The underrun ECO's RTL and bench are patches on copies of the released sources
-step "ECO sources" make eco_sources BUILD_DIR=$build
-step "ECO bench and coverage" signoff run -j 4 signoff/heuchera_dpd_eco_underrun.toml --only lock,design,bench,coverage --out build/ci/eco_function
+# OTHER LANE COUNTS
+# The sign-off bench builds LANES = 2 only, and some faults show only with more lanes
+step "bench at LANES 4" make bench_lanes
 
 # FLOW THROUGH PLACEMENT
 # The halo rule holds only after legalisation, so the checks read the detailed placement.

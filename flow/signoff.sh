@@ -5,9 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 config=signoff/heuchera_dpd.toml
-eco_config=signoff/heuchera_dpd_eco_underrun.toml
 build=${BUILD_DIR:-build/heuchera_dpd}
-eco=$build/eco_underrun
 cores=${SIGNOFF_CORES:-7}
 passed=0
 failed=0
@@ -31,18 +29,11 @@ step "flow to GDS" make final gds BUILD_DIR=$build
 step "layout picture" make $build/final.png BUILD_DIR=$build
 
 # SIGN-OFF COMMAND
-# It runs beside the ECO and the own checks, which read the same final views. An open verdict
-# (exit 0) still leaves its misses in the pending list.
+# It runs beside the own checks, which read the same final views. An open verdict (exit 0)
+# still leaves its misses in the pending list.
 mkdir -p $build/logs
 signoff run -j $cores -D build=$build --record ${SIGNOFF_ARGS:-} $config > $build/logs/signoff_run.log 2>&1 &
 signoff_pid=$!
-
-# ECO ON THE RELEASED LAYOUT
-step "ECO to GDS" make eco_underrun BUILD_DIR=$build
-step "ECO layout picture" make $eco/final.png BUILD_DIR=$build
-mkdir -p $eco/logs
-signoff run -j $cores -D build=$build --record ${SIGNOFF_ARGS:-} $eco_config > $eco/logs/signoff_run.log 2>&1 &
-eco_signoff_pid=$!
 
 # OWN CHECKS
 step "floorplan rules" make check_floorplan BUILD_DIR=$build CHECK_DB=$build/placed.odb
@@ -50,16 +41,10 @@ step "scan shift" make scan_shift BUILD_DIR=$build
 step "four-state" make four_state BUILD_DIR=$build
 step "clock skew and insertion" make clock_skew BUILD_DIR=$build
 step "idle power" make idle_power BUILD_DIR=$build
-step "ECO floorplan rules" make eco_check_floorplan BUILD_DIR=$build
-step "ECO scan shift" make eco_scan_shift BUILD_DIR=$build
-step "ECO four-state" make eco_four_state BUILD_DIR=$build
-step "ECO clock skew and insertion" make eco_clock_skew BUILD_DIR=$build
-step "ECO idle power" make eco_idle_power BUILD_DIR=$build
+step "bench at LANES 4" make bench_lanes
 
 step "signoff run" wait $signoff_pid
 cat $build/logs/signoff_run.log
-step "ECO signoff run" wait $eco_signoff_pid
-cat $eco/logs/signoff_run.log
 
 printf '%s\n' "${results[@]}"
 echo "signoff: $passed passed, $failed failed"

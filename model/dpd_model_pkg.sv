@@ -326,6 +326,9 @@ package dpd_model_pkg;
     bit       flag;
     bit       started;         // read side past the start level, delivering or behind a closed gate
     bit       clear_waiting;   // a clear toggle still crossing to the band clock
+    bit       last_set;        // the flag was set at the latest edge
+    bit       edge_set;        // set at the last edge at or before the clear's commit
+    bit       kept;            // set at an edge after the clear's commit
     bit [1:0] phase;
     bit       reset_done;      // the DAC domain reset has cleared the flag in this sequence
   } underrun_state_t;
@@ -371,13 +374,16 @@ package dpd_model_pkg;
       list.push_back(item);
     endfunction
 
-    // A write of UNDERRUN with this band's bit at 1 has committed
+    // A write of UNDERRUN with this band's bit at 1 is about to commit. Until the
+    // commit edge every band clock edge moves the set that may go either way.
     function bit post_clear();
       bit waiting;
       waiting = 1'b0;
       foreach (state[n]) begin
         waiting |= state[n].clear_waiting;
         state[n].clear_waiting = 1'b1;
+        state[n].edge_set = state[n].last_set;
+        state[n].kept = 1'b0;
       end
       return !waiting;
     endfunction
@@ -387,19 +393,25 @@ package dpd_model_pkg;
       item.flag = 1'b0;
       item.started = 1'b0;
       item.clear_waiting = 1'b0;
+      item.last_set = 1'b0;
+      item.edge_set = 1'b0;
+      item.kept = 1'b0;
       item.reset_done = 1'b1;
       return item;
     endfunction
 
     // One edge of the free-running band clock. word: the DAC register loaded a word at
     // the edge. gate, empty, clear: gate enable, FIFO empty as the read side sees it, and
-    // arrival of a waiting clear. The flag is set where the read side has started, the
-    // gate enable is 1, no quiesce runs and the FIFO is empty, and a set wins over a clear
-    // at the same edge. Returns 0 where no state explains the edge.
-    function bit clock(bit word, bit [1:0] gate, bit [1:0] empty, bit [1:0] clear);
+    // arrival of a waiting clear. after: the edge follows the ring_clk edge at which the
+    // waiting clear commits. The flag is set where the read side has started, the gate
+    // enable is 1, no quiesce runs and the FIFO is empty. A clear that arrives keeps every
+    // set made after its commit and a set at its own edge, and may keep the set of the
+    // last edge at or before the commit. Returns 0 where no state explains the edge.
+    function bit clock(bit word, bit [1:0] gate, bit [1:0] empty, bit [1:0] clear, bit [1:0] after);
       underrun_state_t next [$];
       underrun_state_t grown [$];
       bit              grown_set [$];
+      underrun_state_t starts [$];
       underrun_state_t item;
       underrun_state_t base;
       bit [1:0]        arrive;
@@ -413,13 +425,26 @@ package dpd_model_pkg;
         arrive = state[n].clear_waiting ? clear : ONLY_0;
         grown.delete();
         grown_set.delete();
+        starts.delete();
         for (int a = 0; a < 2; a++) begin
           if (!arrive[a])
             continue;
           base = state[n];
           base.clear_waiting = state[n].clear_waiting && a == 0;
-          if (a == 1)
-            base.flag = 1'b0;
+          if (a == 1) begin
+            base.flag = state[n].kept;
+            base.kept = 1'b0;
+            base.edge_set = 1'b0;
+            if (state[n].edge_set && !state[n].kept) begin
+              item = base;
+              item.flag = 1'b1;
+              starts.push_back(item);
+            end
+          end
+          starts.push_back(base);
+        end
+        foreach (starts[s]) begin
+          base = starts[s];
 
           // held by the sequence at this edge, entered now or still held
           if (hold_window && !word && base.phase != PHASE_AFTER) begin
@@ -468,7 +493,23 @@ package dpd_model_pkg;
           moved |= grown[k].flag != state[n].flag;
           if (grown_set[k])
             set_count++;
-          keep_unique(grown[k], next);
+          item = grown[k];
+          item.last_set = grown_set[k];
+          if (!item.clear_waiting) begin
+            keep_unique(item, next);
+            continue;
+          end
+          // a clear still crossing
+          if (after[1]) begin
+            base = item;
+            base.kept |= grown_set[k];
+            keep_unique(base, next);
+          end
+          if (after[0]) begin
+            base = item;
+            base.edge_set = grown_set[k];
+            keep_unique(base, next);
+          end
         end
         if (!word)
           branches += grown.size();
@@ -479,7 +520,7 @@ package dpd_model_pkg;
         open_sets++;
       if (next.size() == 0) begin
         // keep following the flag as if the word had been missing from the FIFO
-        void'(clock(word, gate, ANY_VALUE, clear));
+        void'(clock(word, gate, ANY_VALUE, clear, after));
         return 1'b0;
       end
       state = next;

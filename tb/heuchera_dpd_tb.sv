@@ -613,8 +613,10 @@ module heuchera_dpd_tb;
             dac_off_cycle[b] = -1;
           end
         end
-        if (ctrl_value[3] != data[3])
+        if (ctrl_value[3] != data[3]) begin
           reference.begin_swap(data[3], core_cycle);
+          bank_settled = 1'b0;
+        end
         ctrl_value = data[3:0];
       end
       ACTION_RESET: begin
@@ -803,6 +805,13 @@ module heuchera_dpd_tb;
     return band_on_values(b, band_edge_ps[b][last - 3] - EDGE_GUARD_PS, band_edge_ps[b][last - 3] + EDGE_GUARD_PS);
   endfunction
 
+  // Whether the edge follows the commit of the clear that crosses
+  function automatic bit [1:0] commit_side(int b, longint edge_ps);
+    if (clear_commit_ps[b] < 0 || edge_ps > clear_commit_ps[b] + EDGE_GUARD_PS)
+      return ONLY_1;
+    return edge_ps < clear_commit_ps[b] - EDGE_GUARD_PS ? ONLY_0 : ANY_VALUE;
+  endfunction
+
   function automatic bit [1:0] clear_values(int b, longint edge_ps);
     if (clear_commit_ps[b] < 0)
       return ONLY_0;
@@ -821,8 +830,10 @@ module heuchera_dpd_tb;
   function automatic void flag_edge(int b, bit word);
     longint   edge_ps;
     bit [1:0] empty;
+    bit [1:0] after;
 
     edge_ps = band_edge_ps[b].size() > 0 ? band_edge_ps[b][$] : now_ps();
+    after = commit_side(b, edge_ps);
     empty = ANY_VALUE;
     if (fill_floor[b] >= 0) begin
       if (floor_delay[b] > 0)
@@ -832,7 +843,7 @@ module heuchera_dpd_tb;
       if (word && fill_floor[b] > 0)
         fill_floor[b]--;
     end
-    if (!flag_model[b].clock(word, gate_values(b), empty, clear_values(b, edge_ps)))
+    if (!flag_model[b].clock(word, gate_values(b), empty, clear_values(b, edge_ps), after))
       bench_error($sformatf("band %s: no DAC word at a band clock edge with the gate open, no quiesce and words in the FIFO",
                             b ? "B" : "A"));
     if (!word && last_word[b] && first_gap_ps[b] < 0)
@@ -972,6 +983,29 @@ module heuchera_dpd_tb;
   int     drawn_resets = 0;
   int     resumed_bands = 0;
   int     por_runs = 0;
+  int     bank_cases = 0;
+
+  // BANK STATUS AFTER A CORE RESET
+  // Once a STATUS read shows no swap pending after the last change of CTRL.bank_sel,
+  // bit 3 equals bank_sel, and bits 3 and 4 hold until bank_sel is written again.
+  bit     bank_watch = 1'b0;
+  bit     bank_settled = 1'b0;
+  int     bank_reads = 0;
+
+  function automatic void bank_read(ring_packet packet, bit [31:0] data);
+    if (!bank_watch || packet.sent[1] != REG_STATUS || packet.length != 6)
+      return;
+    bank_reads++;
+    if (!bank_settled && !data[4]) begin
+      bank_settled = 1'b1;
+      if (data[3] != ctrl_value[3])
+        bench_error($sformatf("STATUS %08x shows no swap pending with bank %0d acknowledged, CTRL.bank_sel is %0d",
+                              data, data[3], ctrl_value[3]));
+    end else if (bank_settled && data[4:3] != {1'b0, ctrl_value[3]}) begin
+      bench_error($sformatf("STATUS %08x: bits 4:3 moved to %02b after the lanes were shown settled on bank %0d, with no bank_sel written since",
+                            data, data[4:3], ctrl_value[3]));
+    end
+  endfunction
 
   // IN_READY GAPS AROUND A FIFO RESET
   // A quiesced band keeps in_ready low from the drain through the assertion and the
@@ -1129,6 +1163,7 @@ module heuchera_dpd_tb;
       if (!write && header[5:4] == 2'b00 && packet.sent[0] == 8'h80 && !packet.flags_checked) begin
         packet.flags_checked = 1'b1;
         flag_read(packet, data);
+        bank_read(packet, data);
       end
       return int'(header[5:4]);
     endfunction
@@ -3222,6 +3257,95 @@ module heuchera_dpd_tb;
       end
     endtask
 
+    // Bank 1 active with both bands idle, then a core reset and a CTRL write of bank 0
+    // committed offset ring cycles behind it, just after the release, while bank 1 may
+    // still be moving down the lanes. The lanes must settle on bank 0, and STATUS must
+    // not show them settled before they are. Band B then streams on bank 0.
+    task bank_after_core_reset(bit [3:0] domains, int offset, int lead);
+      ring_packet request;
+      ring_packet change;
+      ring_packet command;
+      ring_packet poll [$];
+      bit [31:0]  value;
+      bit [31:0]  status;
+      bit [31:0]  seen [$];
+      int         result;
+      string      what;
+
+      what = $sformatf("a %04b reset on bank 1 with bank 0 written %0d cycles behind it", domains, offset);
+
+      // both bands off and idle, bank 1 active
+      for (int b = 0; b < 2; b++)
+        valid_mode[b] = VALID_OFF;
+      wait_core(400);
+      if (ctrl_value[1:0] != 2'b00)
+        set_bands(1'b0, 1'b0);
+      await_status(32'h0003_0003, 32'h0, 4000.0, "both bands off before a core reset on bank 1", status);
+      wait_core(100);
+      if (!ctrl_value[3])
+        swap_banks();
+      // with both bands idle no frame may have closed the swap in the reference yet
+      wait_core(40);
+      if (reference.swap_pending)
+        reference.resolve_swap();
+      clear_set_flags();
+      reg_write(REG_COEF_ADDR, 32'h0);
+
+      // the RESET write, the CTRL write behind it, and STATUS reads back to back with
+      // one coefficient command among them
+      post_when_empty();
+      request = ring_post(1'b1, 1'b1, 0, REG_RESET, {28'd0, domains}, 6);
+      request.action = ACTION_RESET;
+      ring_filler(offset - 6);
+      change = ring_post(1'b1, 1'b1, 0, REG_CTRL, {28'd0, 1'b0, ctrl_value[2:0]}, 6);
+      change.action = ACTION_CTRL;
+      bank_watch = 1'b1;
+      bank_settled = 1'b0;
+      poll.push_back(ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6));
+      command = ring_post(1'b1, 1'b1, 0, REG_COEF_CMD, 32'h2, 6);
+      for (int n = 0; n < 7; n++)
+        poll.push_back(ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6));
+      ring_wait(poll[$]);
+      result = ring_result(request, value);
+      if (result != ST_OK)
+        bench_error($sformatf("RESET write of %04b answered %s", domains, status_name(result)));
+      result = ring_result(change, value);
+      if (result != ST_OK)
+        bench_error($sformatf("CTRL write behind %s answered %s", what, status_name(result)));
+      foreach (poll[n]) begin
+        result = ring_result(poll[n], status);
+        if (result != ST_OK)
+          bench_error($sformatf("STATUS read after %s answered %s", what, status_name(result)));
+        seen.push_back(status);
+      end
+      result = ring_result(command, value);
+      if (result == ST_OK && seen[0][4] && seen[1][4])
+        bench_error($sformatf("COEF_CMD answered OK between two STATUS reads with a swap pending, after %s", what));
+      if (seen[$][15])
+        bench_error($sformatf("STATUS %08x, the sequence still runs 2 us after %s", seen[$], what));
+      if (!bank_settled)
+        await_status(32'h10, 32'h0, 4000.0, {"swap pending after ", what}, status);
+      place_core_reset(ctrl_value[3]);
+
+      // band B streams on bank 0, with STATUS read throughout
+      valid_mode[1] = VALID_ALWAYS;
+      set_bands(1'b0, 1'b1);
+      poll.delete();
+      ring_filler(lead);
+      for (int n = 0; n < 10; n++)
+        poll.push_back(ring_post(1'b1, 1'b0, 0, REG_STATUS, 32'h0, 6));
+      ring_wait(poll[$]);
+      foreach (poll[n])
+        void'(ring_result(poll[n], status));
+      if (!status[1])
+        bench_error($sformatf("STATUS %08x, band B is not running after %s", status, what));
+      valid_mode[1] = VALID_OFF;
+      wait_core(400);
+      read_status(status);
+      bank_watch = 1'b0;
+      bank_cases++;
+    endtask
+
     task test_reset_cases();
       bit [3:0] aimed_sets [3];
       bit [3:0] domains;
@@ -3267,11 +3391,15 @@ module heuchera_dpd_tb;
       obs_cases();
       done_sweep();
       por_cases();
+
+      // bank_sel written back during the lanes' restart on bank 1
+      for (int n = 0; n < 12; n++)
+        bank_after_core_reset(n % 2 ? 4'b0101 : 4'b0001, 12 + n % 3, n / 6);
       drain();
       check_model_coverage();
-      $display("reset cases: %0d aimed sequences, %0d core releases timed, %0d frame restarts, %0d drawn resets, %0d FIFO losses counted, %0d por_n",
-               aimed_runs, release_checks, frame_checks, drawn_resets, resumed_bands, por_runs);
-      if (aimed_runs < 14 || release_checks == 0 || drawn_resets < 21 || resumed_bands < 8 || por_runs < 24)
+      $display("reset cases: %0d aimed sequences, %0d core releases timed, %0d frame restarts, %0d drawn resets, %0d FIFO losses counted, %0d por_n, %0d bank restarts (%0d STATUS reads)",
+               aimed_runs, release_checks, frame_checks, drawn_resets, resumed_bands, por_runs, bank_cases, bank_reads);
+      if (aimed_runs < 14 || release_checks == 0 || drawn_resets < 21 || resumed_bands < 8 || por_runs < 24 || bank_cases < 12)
         bench_error("bench: reset cases left out");
     endtask
 
@@ -3542,42 +3670,49 @@ module heuchera_dpd_tb;
       expect_flags(2'b00, $sformatf("after a %04b reset that quiesced full FIFOs", domains));
     endtask
 
-    // A clear of band A aimed at the edge S at which its FIFO runs empty, with
-    // wanted band clock edges in (C, S]. The clear acts at the third edge after C
-    // and loses to a set at the same edge, so the flag ends 0 for two edges and 1
-    // for three or more.
-    task clear_at_set_edge(int wanted, output int reached);
+    // A clear of band b aimed at the edge S at which its FIFO runs empty, with wanted
+    // band clock edges in (C, S]. A set after the commit C is never cleared, so the
+    // flag ends 1 for every wanted count from 1 on. At one edge the FIFO is found
+    // empty at the first edge after C, and at two it loads its last word there.
+    task clear_at_set_edge(int b, int wanted, output int reached);
       ring_packet clear;
       bit [31:0]  value;
       bit [31:0]  status;
-      bit [1:0]   expected;
       bit [1:0]   values;
       longint     set_ps;
       longint     commit_ps;
       longint     remaining;
       longint     edges;
       int         result;
+      string      band;
 
       reached = -1;
+      band = b ? "B" : "A";
 
-      // a FIFO filled behind a held band clock, then its words alone
-      valid_mode[0] = VALID_ALWAYS;
+      // a FIFO filled behind a held band clock, then its words alone, with the flag at 0
+      clear_and_wait();
+      valid_mode[b] = VALID_ALWAYS;
       wait_core(300);
-      dac_pause[0] = 1'b1;
+      dac_pause[b] = 1'b1;
       wait_core(300);
-      valid_mode[0] = VALID_OFF;
+      valid_mode[b] = VALID_OFF;
       wait_core(200);
-      dac_pause[0] = 1'b0;
-      repeat (8)
-        @(negedge daca_clk);
+      dac_pause[b] = 1'b0;
+      repeat (8) begin
+        if (b == 0)
+          @(negedge daca_clk);
+        else
+          @(negedge dacb_clk);
+      end
       #1;
-      reference.match(0, core_cycle);
-      remaining = reference.candidate[0].model.stream[0].size() - reference.pending_words(0);
-      if (!last_word[0] || remaining < 16) begin
-        starve(2'b01);
+      reference.match(b, core_cycle);
+      remaining = reference.candidate[0].model.stream[b].size() - reference.pending_words(b);
+      values = flag_model[b].values();
+      if (!last_word[b] || remaining < 16 || values != ONLY_0) begin
+        starve(2'b01 << b);
         return;
       end
-      set_ps = band_edge_ps[0][$] + (remaining + 1) * 4 * core_ps;
+      set_ps = band_edge_ps[b][$] + (remaining + 1) * 4 * core_ps;
 
       // the ring cycle whose commit leaves the wanted edges before the set edge. The
       // commit moves by more than a band clock period per ring cycle, so where it would
@@ -3585,42 +3720,45 @@ module heuchera_dpd_tb;
       post_when_empty();
       forever begin
         commit_ps = commit_if_posted();
-        edges = grid_edges(0, commit_ps, set_ps);
-        if (edges == wanted - 1 && edge_ahead(0, commit_ps, 1000)) begin
-          hold_next_edge(0);
+        edges = grid_edges(b, commit_ps, set_ps);
+        if (edges == wanted - 1 && edge_ahead(b, commit_ps, 1000)) begin
+          hold_next_edge(b);
           set_ps += 4 * core_ps;
           edges = wanted;
         end
-        if (edges == wanted && edge_ahead(0, commit_ps, 1000))
+        if (edges == wanted && edge_ahead(b, commit_ps, 1000))
           break;
         if (edges < wanted) begin
-          starve(2'b01);
+          starve(2'b01 << b);
           return;
         end
         @(negedge ring_clk);
         #1;
       end
-      first_gap_ps[0] = -1;
-      clear = ring_post(1'b1, 1'b1, 0, REG_UNDERRUN, 32'h1, 6);
+      first_gap_ps[b] = -1;
+      clear = ring_post(1'b1, 1'b1, 0, REG_UNDERRUN, 32'h1 << b, 6);
       ring_wait(clear);
       result = ring_result(clear, value);
       if (result != ST_OK)
         bench_error($sformatf("UNDERRUN write answered %s", status_name(result)));
-      for (int n = 0; n < 80 && first_gap_ps[0] < 0; n++)
-        @(negedge daca_clk);
-      if (first_gap_ps[0] < 0) begin
-        bench_error("band A: the DAC still delivers 80 band clock edges after the FIFO should have run empty");
-        starve(2'b01);
+      for (int n = 0; n < 80 && first_gap_ps[b] < 0; n++) begin
+        if (b == 0)
+          @(negedge daca_clk);
+        else
+          @(negedge dacb_clk);
+      end
+      if (first_gap_ps[b] < 0) begin
+        bench_error($sformatf("band %s: the DAC still delivers 80 band clock edges after the FIFO should have run empty", band));
+        starve(2'b01 << b);
         return;
       end
-      reached = int'(grid_edges(0, commit_ps, first_gap_ps[0]));
+      reached = int'(grid_edges(b, commit_ps, first_gap_ps[b]));
       wait_ring(8);
 
-      expected = reached >= 3 ? ONLY_1 : ONLY_0;
-      values = flag_model[0].values();
-      if (values != expected)
-        bench_error($sformatf("bench: a clear %0d band clock edges ahead of the set edge leaves the flag at %s, the rule gives %s",
-                              reached, values_name(values), values_name(expected)));
+      values = flag_model[b].values();
+      if (reached >= 1 && values != ONLY_1)
+        bench_error($sformatf("bench: band %s, a set %0d band clock edges after the clear's commit leaves the flag at %s, the rule gives 1",
+                              band, reached, values_name(values)));
       flag_context = $sformatf("clear committed %0d band clock edges ahead of the set edge", reached);
       read_status(status);
       flag_context = "";
@@ -3668,7 +3806,7 @@ module heuchera_dpd_tb;
       bit [31:0] value;
       int        result;
       int        reached;
-      int        wanted [3];
+      int        wanted [4];
 
       start_up(2047, 1'b0);
       load_shadow(COEF_RANDOM, bins_for(2047));
@@ -3734,14 +3872,16 @@ module heuchera_dpd_tb;
       end
 
       // a clear meeting the set edge
-      wanted = '{2, 3, 4};
-      foreach (wanted[n]) begin
-        reached = -1;
-        for (int attempt = 0; attempt < 4 && reached != wanted[n]; attempt++)
-          clear_at_set_edge(wanted[n], reached);
-        if (reached != wanted[n])
-          bench_error($sformatf("bench: no clear placed %0d band clock edges ahead of the set edge", wanted[n]));
-      end
+      wanted = '{1, 2, 3, 4};
+      for (int b = 0; b < 2; b++)
+        foreach (wanted[n]) begin
+          reached = -1;
+          for (int attempt = 0; attempt < 4 && reached != wanted[n]; attempt++)
+            clear_at_set_edge(b, wanted[n], reached);
+          if (reached != wanted[n])
+            bench_error($sformatf("bench: no clear of band %s placed %0d band clock edges ahead of the set edge",
+                                  b ? "B" : "A", wanted[n]));
+        end
 
       // resets that quiesce full FIFOs
       feed(2'b11);

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# The floorplan check must stop on a signal wire on met5 in a routed database, such as an ECO's
+# The floorplan check must stop on a signal wire on met5 in a routed database
 set -u
 cd "$(dirname "$0")/../.."
 
 export BUILD_DIR=${BUILD_DIR:-build/heuchera_dpd}
 export LANES=${LANES:-2}
-routed=${ROUTED_DB:-$BUILD_DIR/eco_underrun/placed.odb}
+routed=${ROUTED_DB:-$BUILD_DIR/final.odb}
 work=${CASES_DIR:-build/checks/cases}/floorplan_signal_on_met5
 mkdir -p $work
 
