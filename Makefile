@@ -32,7 +32,8 @@ placed_INPUTS = flow/place.tcl flow/dead_cells.tcl $(SETTINGS) $(SDC)
 cts_INPUTS = flow/cts.tcl flow/core_clock_tree.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
 global_route_INPUTS = flow/global_route.tcl flow/dead_cells.tcl $(CORNERS) $(SDC)
 global_route_repair_INPUTS = flow/dummy_loads.tcl flow/global_route_repair.tcl $(CORNERS) $(SDC)
-routed_INPUTS = flow/route.tcl $(SETTINGS)
+detailed_INPUTS = flow/route.tcl $(SETTINGS)
+routed_INPUTS = flow/route_antenna.tcl $(SETTINGS)
 eco_INPUTS = flow/eco.tcl $(CORNERS) $(SDC)
 final_INPUTS = flow/final.tcl $(SETTINGS)
 gds_INPUTS = flow/gds.py
@@ -103,8 +104,11 @@ $(BUILD_DIR)/global_route_repair.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/gl
 	$(TIMED) $(OPENROAD) -log $(LOGS)/dummy_loads.log flow/dummy_loads.tcl
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route_repair.log flow/global_route_repair.tcl
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/global_route_repair.odb $(STAMPS)/routed
+$(BUILD_DIR)/detailed.odb: $(BUILD_DIR)/global_route_repair.odb $(STAMPS)/detailed
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/detailed.odb $(STAMPS)/routed
+	$(TIMED) $(OPENROAD) -log $(LOGS)/route_antenna.log flow/route_antenna.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco
