@@ -16,6 +16,11 @@
 # as the macro clock pins. Every node drives two children or more.
 #
 # The trim uses the procs plain and sink_arrivals of flow/cts.tcl.
+#
+# The trim slows early parts with smaller buffers up to the tree's latest arrival, but not past
+# 3.25 ns on the placement estimate. Extraction reads a trimmed buffer's slow edge later than the
+# estimate (a tree trimmed to 3.392 ns extracted at 3.503 ns), so parts trimmed near the 3.5 ns
+# limit end up over it.
 
 set core_tree(leaf_sinks) 20     ;# register sinks per leaf buffer at most
 set core_tree(leaf_span) 160.0   ;# um, half perimeter of a leaf's sinks at most
@@ -30,6 +35,7 @@ set core_tree(sizes) {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 }
 set core_tree(depth) 6           ;# cells from the pin to every sink: port buffer, gate, G, L1, L2, leaf
+set core_tree(trim_ceiling) 3.25 ;# ns, latest arrival that the trim may slow a part to
 
 # POINTS
 # A point is {x y payload}, in database units
@@ -394,7 +400,7 @@ proc trim_core_tree {margin} {
   global core_tree core_tree_branches core_tree_nodes
   set block [ord::get_db_block]
   ct_update
-  set target [ct_report before]
+  set target [expr {min([ct_report before], $core_tree(trim_ceiling))}]
 
   # Parts: each branch as a whole (the free stage, or its G buffers), then each L1 buffer, then
   # each L2 buffer. All parts of a kind are trimmed together, one size a round, since they share

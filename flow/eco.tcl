@@ -70,24 +70,8 @@ dict for {name net} $held_nets {
 puts "eco: [dict size $held_nets] reset nets held, [dict size $held_insts] cells on them"
 
 # REPAIR
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
-}
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
+source flow/eco_wires.tcl
+eco_record
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -122,106 +106,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# TORN NETS
-# Only nets whose pins were added, removed, swapped, resized or moved lose their wires
-set torn {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  odb::dbWire_destroy [$net getWire]
-  lappend torn $name
-}
-
-# NEIGHBOURS
-# A new, resized or moved cell can take the access of a pin beside it whose wires were kept, and the
-# router then stops with DRT-1231 (a reset pin next to a hold buffer on 150e144). The nets of every
-# cell within 3 um of a changed one lose their wires too.
-set margin [ord::microns_to_dbu 3.0]
-set bin [ord::microns_to_dbu 20.0]
-set bins {}
-set changed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-      dict lappend bins $x,$y $inst
-    }
-  }
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $places $name] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} continue
-      foreach other [dict get $bins $x,$y] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set torn_neighbours 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend torn [$net getName]
-    incr torn_neighbours
-  }
-}
-puts "eco: [llength $changed] cells changed, [dict size $neighbours] cells beside them, wires of $torn_neighbours more nets torn up"
-
-# A kept wire that the router would read with a diagonal step is torn up as well. The walk below
-# follows the router's reader, which ends a segment at a turn only when the next point has no extension.
-set misread 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $decoder begin [$net getWire]
-  set opcode [$decoder next]
-  set turn 0
-  set end {}
-  set diagonal 0
-  while {$opcode != $odb::dbWireDecoder_END_DECODE && !$diagonal} {
-    set begin [expr {$turn ? $end : {}}]
-    set end {}
-    set turn 0
-    while 1 {
-      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$begin eq {}} { set begin $point } else { set end $point }
-      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && $begin eq {}} {
-        set begin $via_point
-      }
-      set opcode [$decoder next]
-      if {$opcode == $odb::dbWireDecoder_POINT && $end ne {}} {
-        set x [lindex [$decoder getPoint] 0]
-        set turn [expr {([lindex $begin 0] == [lindex $end 0]) != ([lindex $end 0] == $x)}]
-      }
-      if {$opcode <= $odb::dbWireDecoder_VWIRE || $opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_END_DECODE] || $turn} {
-        set via_point [expr {$end ne {} ? $end : $begin}]
-        break
-      }
-    }
-    set diagonal [expr {$end ne {} && [lindex $begin 0] != [lindex $end 0] && [lindex $begin 1] != [lindex $end 1]}]
-  }
-  if {$diagonal} {
-    odb::dbWire_destroy [$net getWire]
-    lappend torn [$net getName]
-    incr misread
-  }
-}
+set torn [eco_tear_wires]
 
 global_route -end_incremental
 
@@ -229,7 +114,7 @@ set torn_held 0
 foreach name $torn {
   if {[dict exists $held_nets $name]} { incr torn_held }
 }
-puts "eco: wires of [llength $torn] nets torn up, $misread of them read as diagonal, $torn_held of them reset nets"
+puts "eco: wires of [llength $torn] nets torn up, $torn_held of them reset nets"
 
 set file [open $reports/eco_torn_nets.txt w]
 puts $file [join [lsort $torn] \n]
