@@ -5,7 +5,7 @@ source flow/core_clock_tree.tcl
 load_corners $build/placed.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # CLOCK PORT BUFFERS
 # A strong buffer beside each clock pin takes the port's load, so that the outside driver sees one

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 read_db $build/global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

@@ -22,7 +22,7 @@ exec openroad -threads 1 -no_init -exit -log $build/logs/eco_extract.log \
 load_corners $build/routed.odb func
 read_built_sdc func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 
 # Nets that the repair changes are estimated from their placement, every other net keeps its extraction

@@ -6,7 +6,7 @@ set prefix $::env(ECO_PREFIX)
 load_corners $build/final.odb func
 read_built_sdc func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set db [ord::get_db]
 set block [ord::get_db_block]
 if {![grt::have_routes]} { error "no global routes in the released database" }

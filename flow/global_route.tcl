@@ -4,7 +4,7 @@ source flow/dead_cells.tcl
 load_corners $build/cts.odb func
 read_built_sdc func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL ROUTE
 # The same adjustments as the route estimate at placement, which showed no overflow. With the

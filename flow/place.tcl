@@ -3,7 +3,7 @@ source flow/dead_cells.tcl
 load_design $build/stitched.odb func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # PORT BUFFERS
 # Every switching port gets its own buffer, so that the outside load and drive meet a known cell.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_db $build/detailed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # CLOCK NET RULES
 # With the tree's non-default rules on, the incremental global route of the first repair

@@ -36,6 +36,9 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
 set tap_distance 13
 set tie_master sky130_fd_sc_hd__conb_1
+# Kept a site apart from their neighbours at each legalisation after global placement. Beside some
+# cells their nitride poly cut leaves a gap under npc.2's 0.27 um (and2_0 beside buf_1).
+set padded_masters [list $tie_master sky130_fd_sc_hd__and2_0]
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
