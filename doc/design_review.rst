@@ -10,8 +10,11 @@ V1 to V7 by reading the closing run of the closure pass and the release run,
 and V8 to V10 by reading the release database and the runs after it. W1 and W2
 were found by reading core_clk's latest path on the tree stage's database of
 clean-6c09429, and W3 by reading the slews of the tree that replaced it. X1 to X4
-came with the underrun flags of release 1.2, an ECO on the layout of release
-1.1, from writing its bench and running it.
+came with the underrun flags, from writing their bench and running it. Y1 and
+Y2 were found by driving the interface's rules through the design after the
+flags were laid out, and Y3 by reading the idle power check against the
+requirements' corner. Y4 to Y6 were found in the first full layout with the
+flags in, clean-1c8a80e, by its sign-off run and the project's own checks.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -398,11 +401,11 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - A sticky underrun flag per band on the band clock, shown in
        ``STATUS`` bits 20 and 21 through two-stage synchronisers and cleared
        by a write of ones to ``UNDERRUN`` (Heuchera-DPD interface, Underrun
-       flags), made as an ECO on the released layout (``eco/underrun``).
+       flags).
      - bench test=underrun, and the flag checked in every other run, on the
-       RTL and the ECO's final netlist
+       RTL and the netlists
      - clean-c70f0fa: SIGNOFF PASS on the ECO's configuration, gatesim 22 of
-       22, fixed
+       22; clean-02267a5: in the RTL, SIGNOFF PASS, gatesim 22 of 22, fixed
    * - X2
      - The bench cannot tell a flag set by the quiesce's own stop edge from
        one set by an underrun at that edge, so a design that ignores the
@@ -431,3 +434,86 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        every seed.
      - bench test=saturation with +seed 1 to 40, outside the sign-off command
      - open
+   * - Y1
+     - An underrun at the band clock edge after an ``UNDERRUN`` write commits
+       is lost. The write's toggle reaches the band clock two edges later,
+       and the clear then keeps only a set at its own edge, so ``STATUS``
+       bit 20 reads 0 although the gap began after the write.
+     - medium
+     - The flag keeps the sets of the last three band clock edges, and a
+       clear that arrives after one of them leaves it at 1. An underrun at
+       any band clock edge after the commit survives the write.
+     - bench test=underrun, a write committed with one word left and with
+       the FIFO empty at the next edge, both bands
+     - clean-02267a5: passes on the RTL and both netlists at
+       ``LANES = 2`` and on the RTL at ``LANES = 4``, fixed
+   * - Y2
+     - At ``LANES = 4``, a core reset with ``CTRL.bank_sel`` at 1 followed by
+       a ``CTRL`` write of 0 just after the release leaves the lanes on banks
+       1, 1, 1, 0. The gate compared the request with the last lane only and
+       closed, ``STATUS`` showed no swap pending, and ``bank_ack`` later
+       flipped to 1 with no request once a band streamed.
+     - medium
+     - The basis-and-lanes gate stays open until every lane holds the
+       request, and the ring passes a new ``bank_sel`` to the core only once
+       the last lane holds the previous one, with bit 4 at 1 until the lanes
+       hold the last value written.
+     - test=reset_cases, twelve bank-return cases, at ``LANES = 2`` in the
+       sign-off bench and at ``LANES = 4`` by flow/bench_lanes.sh. They fail
+       at ``LANES = 4`` without the fix (2 to 5 of 12 cases a seed) and do
+       not reach the fault at ``LANES = 3``.
+     - clean-02267a5: passes on the RTL and both netlists at
+       ``LANES = 2`` and on the RTL at ``LANES = 4``, fixed; the bench
+       does not reach the fault at ``LANES = 3``
+   * - Y3
+     - The idle power check read the typical corner and the nominal
+       extraction, while the requirements give every target at ss, 1.60 V,
+       100 C. Leakage there is far higher, so the ratio moves.
+     - medium
+     - flow/idle_power.sh and flow/idle_power.tcl read ss_100C_1v60 and the
+       max extraction for both runs.
+     - flow/idle_power.sh on the final layout
+     - clean-02267a5: 9.55% at ss (7.362 of 77.09 mW, estimate),
+       fixed
+   * - Y4
+     - The core_clk tree's trim aims every sink at the latest arrival
+       before the trim. In clean-1c8a80e that was 3.355 ns on the estimate,
+       and the trimmed parts, cut to small buffers with slews near 1 ns,
+       read about 0.11 ns later once extracted: 3.503 ns of insertion and
+       0.582 ns of skew at ss, against 3.5 and 0.6 ns. 278 sinks were over
+       3.45 ns. No single buffer swap brought them under.
+     - medium
+     - The trim's target is the lower of the latest arrival before the trim
+       and a ceiling of 3.25 ns (``core_tree(trim_ceiling)`` in
+       ``flow/core_clock_tree.tcl``), so the extracted tree keeps about
+       0.25 ns from the limit.
+     - flow/clock_skew.tcl at the tree stage and on the final layout
+     - clean-02267a5: 3.328 ns of insertion and 0.492 ns of skew at
+       ss on the extracted layout (3.355 and 0.425 ns on the tree stage's
+       estimate), fixed
+   * - Y5
+     - A ``sky130_fd_sc_hd__and2_0`` abutting a ``buf_1`` broke npc.2 in
+       clean-1c8a80e's GDS (one marker, at 1630.32, 1127.57 um); both cells
+       were placed by the placement stage. Only ``conb_1`` was padded.
+     - medium
+     - ``padded_masters`` in ``flow/settings.tcl`` lists ``conb_1`` and
+       ``and2_0``, and every legalisation after global placement pads
+       them by one site on each side.
+     - sign-off drc
+     - clean-02267a5: DRC 0 violations, fixed
+   * - Y6
+     - The first antenna round after detailed routing stopped in the
+       incremental global route that follows diode insertion: it disabled
+       the tree's non-default rule on a congested clock net (GRT-0273) and
+       then stopped with GRT-0183 (heap underflow) on a signal net, at 8
+       threads and at 4 alike.
+     - medium
+     - Detailed routing and the antenna rounds are separate stages
+       (``detailed.odb``, then ``routed.odb`` from
+       ``flow/route_antenna.tcl``), and the antenna stage takes the
+       non-default rules off every net before its first round. The routed
+       clock wires keep their spacing, and only nets that a repair changes
+       are routed again, at the default rule.
+     - the antenna stage's log; sign-off drc and antenna
+     - clean-02267a5: two rounds (54 and 3 violations, 188 and 3
+       diodes), 0 left and no GRT-0183; sign-off antenna and DRC pass, fixed

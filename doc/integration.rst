@@ -2,17 +2,19 @@ Heuchera-DPD integration notes
 ==============================
 
 ``heuchera_dpd`` is a flat hard block in sky130hd, built with ``LANES = 2``
-on a die of 2436.62 x 2037.28 um, with six
+on a die of 2438.00 x 2037.28 um, with six
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside (four for coefficients,
 two for capture). Signals use met1 to met4, and met5 carries only the supply
 straps. The ports, registers and their rules are in the Heuchera-DPD
 interface, the floorplan and clocking are derived in the Heuchera-DPD plan,
 and firmware follows the Heuchera-DPD reset and clock-stop sequence.
 
-Measured figures below name the run that made them. clean-49647e3 is the run
-of record, a fresh clone built to GDS at 49647e3, which the sign-off command
-passes, also with its release bars; it is the run of release 1.1. release-dba913a is the run of release 1.0, built at dba913a. Every
-figure that passes through an SRAM is an estimate (see SRAM views).
+Measured figures below name the run that made them. clean-02267a5 is the run
+of record, a fresh clone built to GDS at 02267a5, which the sign-off command
+passes, also with its release bars; it is the run of release 1.3.
+clean-49647e3 is the run of release 1.1 and release-dba913a that of release
+1.0. Every figure that passes through an SRAM is an estimate (see SRAM
+views).
 
 Clocks
 ------
@@ -24,32 +26,32 @@ centre band, and the stop gates of daca_clk, dacb_clk and obs_clk beside their
 pins. Each pin is fed from a free-running source.
 
 ===========  =====  ========  ================================  ============  ===============
-Clock        Pin    Freq.     Source                            Target at ss  clean-49647e3
+Clock        Pin    Freq.     Source                            Target at ss  clean-02267a5
                                                                 (ns)          at ss (ns)
 ===========  =====  ========  ================================  ============  ===============
-core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     3.250 / 0.511
-daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     2.099 / 0.222
-dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     1.966 / 0.139
-obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.944 / 0.083
-ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.915 / 0.295
+core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     3.328 / 0.492
+daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     1.909 / 0.169
+dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     1.819 / 0.172
+obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.980 / 0.161
+ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.985 / 0.276
 ===========  =====  ========  ================================  ============  ===============
 
 Each pair is the insertion delay to the latest sink and the skew. Every clock
-meets both targets. The hand-off SDC of
+meets both targets; ring_clk keeps 15 ps of its insertion target. The hand-off SDC of
 each mode states, for every clock and corner, the measured arrival at the
 earliest sink, at the mean of the port registers and at the latest sink
-(below, func mode, clean-49647e3). Port budgets count from that mean, so the
+(below, func mode, clean-02267a5). Port budgets count from that mean, so the
 chip must clock the register at its end of each port path against the arrival
 at the block's clock pin plus that mean.
 
 ==========  =======================  =======================  =======================
 Clock       ss_100C_1v60 (ns)        tt_025C_1v80 (ns)        ff_n40C_1v95 (ns)
 ==========  =======================  =======================  =======================
-core_clk    2.478 / 2.896 / 3.250    1.347 / 1.577 / 1.763    0.887 / 1.032 / 1.145
-daca_clk    1.698 / 1.902 / 2.099    0.951 / 1.060 / 1.160    0.635 / 0.710 / 0.778
-dacb_clk    1.654 / 1.808 / 1.966    0.923 / 1.005 / 1.084    0.614 / 0.668 / 0.721
-obs_clk     1.684 / 1.816 / 1.944    0.933 / 1.015 / 1.099    0.626 / 0.686 / 0.748
-ring_clk    2.371 / 2.690 / 2.915    1.365 / 1.531 / 1.659    0.912 / 1.017 / 1.101
+core_clk    2.566 / 2.958 / 3.328    1.398 / 1.606 / 1.803    0.904 / 1.048 / 1.171
+daca_clk    1.575 / 1.757 / 1.909    0.881 / 0.978 / 1.051    0.587 / 0.654 / 0.703
+dacb_clk    1.490 / 1.666 / 1.819    0.843 / 0.934 / 1.001    0.560 / 0.623 / 0.669
+obs_clk     1.646 / 1.828 / 1.980    0.932 / 1.024 / 1.102    0.634 / 0.692 / 0.742
+ring_clk    2.451 / 2.797 / 2.985    1.404 / 1.586 / 1.696    0.940 / 1.059 / 1.133
 ==========  =======================  =======================  =======================
 
 Each entry is the earliest sink, the mean arrival from which the port budgets
@@ -85,7 +87,7 @@ north   ``ring_*``, ``ring_clk``, ``core_clk``,     met2   ring_clk   25 ns each
 The band and DAC pins lie within the centre band of the west and east edges,
 and the observation pins under the capture macros. Each DAC output is
 launched on its own band clock, so the DAC samples it on that clock. On
-clean-49647e3 every port register lies within 0.246 ns of its clock's mean
+clean-02267a5 every port register lies within 0.227 ns of its clock's mean
 arrival (core_clk at ss), inside the 0.5 ns bar.
 
 Power-on reset
@@ -196,25 +198,21 @@ SDC's ``max_transition`` instead, with the reason in its sign-off
 configuration. The block's DRC treated the macros as black boxes and did not
 check density, so the chip's DRC with the macro layout in place covers them.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the sticky underrun flags of the Heuchera-DPD interface
-(``STATUS`` bits 20 and 21, register ``UNDERRUN``) as an ECO on the layout of
-release 1.1. Ports, pins, outline, power grid and every released cell's place
-are unchanged. The ECO adds 14 registers and their logic, removes the cells
-of the old logic that nothing else used, and reroutes only the nets that it
-touches and the released wires that ran over its new cells. The GDS and
-final views of release 1.2 are the ECO's (``build/heuchera_dpd/eco_underrun/``).
+Release 1.3 is a new full layout from the sources, with the sticky underrun
+flags of the Heuchera-DPD interface (``STATUS`` bits 20 and 21, register
+``UNDERRUN``) in the RTL, the clear that keeps recent underruns, and the bank
+swap that waits for every lane. Release 1.2 carried the flags as an ECO on
+the layout of release 1.1; release 1.3 replaces it, and its views come from
+its own run. Ports, pins, outline and power grid are those of release 1.1.
 
-The 14 new registers are plain flops and join no scan chain, so the chains,
-their lengths and their order are those of release 1.1. They are the two
-flags, the ring's two clear toggles and the four two-stage synchronisers
-(``eco/underrun/scan_left_out.txt`` names them). Stitching them in would
-reroute released scan nets and change the chains that the tester patterns
-of release 1.1 were written for, and the flags are read and cleared through
-the register ring. The scan shift simulation of the ECO's netlist lists them
-as left out.
+Every register, the flags and their synchronisers among them, is in a scan
+chain, and the chains are stitched anew by location, so their lengths and
+order differ from release 1.1's and release 1.2's. Tester patterns written
+for an earlier release must be generated again from the scan chain report
+of release 1.3.
 
 Hand-off views
 --------------
@@ -222,7 +220,7 @@ Hand-off views
 ``make handoff`` writes the views to ``build/heuchera_dpd/handoff/`` from the
 final database, one corner per session, and reads each back with its own tool
 (LEF and GDS in OpenROAD and KLayout, the others in OpenSTA), listing the
-verdicts in ``readback.txt``. On clean-49647e3 every view read back.
+verdicts in ``readback.txt``. On clean-02267a5 every view read back.
 
 ==========  =================================  ==============================================
 View        Files                              Content

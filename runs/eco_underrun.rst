@@ -8,6 +8,14 @@ the released database from them: in the run of record the rebuilt
 ``final.def`` and ``synth.v`` have the same checksums as those of
 clean-49647e3.
 
+This record describes the tree at commit 69b9fb4, the last at which the ECO
+is part of the build. From 8712ef6 the flags are in rtl/, with the changes
+of release 1.3 to their clear and to the bank swap, and release 1.3 is a new
+full layout (release_1_3.rst). The patches, design file and configuration
+stay in eco/underrun/ and the ECO's scripts in flow/, but ``make`` has no
+target for them any more, and CI and ``make signoff`` do not run them. To
+build the ECO again, check out 69b9fb4.
+
 How it is made
 --------------
 
