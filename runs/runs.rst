@@ -271,3 +271,24 @@ not produce that figure.
      - 0
      - 613,147
      - eco_underrun.rst
+   * - clean-1c8a80e
+     - 8712ef6, fresh clone; route stage again at 62ec8bb and 1c8a80e
+     - ``make signoff`` at 1c8a80e: GDS, SIGNOFF FAIL (drc, one npc.2), own core_clk check
+       missed (3.503 ns)
+     - +0.239
+     - 0
+     - +0.038
+     - \-
+     - 1
+     - 606,730
+     - release_1_3.rst
+   * - clean-02267a5
+     - 02267a5, fresh clone
+     - ``make signoff``; GDS, every check, SIGNOFF PASS; ``signoff run --release``; ``make handoff``
+     - +0.324
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 606,973
+     - release_1_3.rst

@@ -1,25 +1,25 @@
 name,figure,value
-heuchera_dpd,bench_clock_stop_core_cycles,37344
+heuchera_dpd,bench_clock_stop_core_cycles,38089
 heuchera_dpd,bench_cycles_per_sample,4
-heuchera_dpd,bench_identity_snr_db,43.73
+heuchera_dpd,bench_identity_snr_db,43.74
 heuchera_dpd,bench_idle_from_ns,53883
 heuchera_dpd,bench_idle_to_ns,62949
 heuchera_dpd,bench_workload_from_ns,1.3958e+06
 heuchera_dpd,bench_workload_to_ns,1.41802e+06
-heuchera_dpd,cell_area_um2,611375
-heuchera_dpd,core_area_um2,4.87397e+06
-heuchera_dpd,die_area_um2,4.96783e+06
-heuchera_dpd,die_aspect_ratio,1.19692
-heuchera_dpd,excepted_endpoints,5962
+heuchera_dpd,cell_area_um2,606973
+heuchera_dpd,core_area_um2,4.87304e+06
+heuchera_dpd,die_area_um2,4.96689e+06
+heuchera_dpd,die_aspect_ratio,1.19669
+heuchera_dpd,excepted_endpoints,6006
 heuchera_dpd,exceptions,56
-heuchera_dpd,hold_slack_ns,0.039645
+heuchera_dpd,hold_slack_ns,0.050694
 heuchera_dpd,max_delays_ns,10
 heuchera_dpd,period_ns,11.111
-heuchera_dpd,power_mw,33.2964
-heuchera_dpd,setup_slack_ns,0.417181
-heuchera_dpd,synth_cells,63964
-heuchera_dpd,timed_endpoints,35962
-heuchera_dpd,wire_length_um,3.03488e+06
+heuchera_dpd,power_mw,33.0991
+heuchera_dpd,setup_slack_ns,0.324015
+heuchera_dpd,synth_cells,63844
+heuchera_dpd,timed_endpoints,36081
+heuchera_dpd,wire_length_um,3.00476e+06
 heuchera_dpd_eco_underrun,bench_clock_stop_core_cycles,38089
 heuchera_dpd_eco_underrun,bench_cycles_per_sample,4
 heuchera_dpd_eco_underrun,bench_identity_snr_db,43.74
