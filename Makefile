@@ -43,7 +43,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power bench_lanes handoff ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit tree_slew route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power bench_lanes handoff ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -158,6 +158,10 @@ $(BUILD_DIR)/reports/reset_trees_scan_shift_%.txt: $(BUILD_DIR)/reports/reset_tr
 	MODE=scan_shift CORNER=$* $(TIMED) $(OPENROAD) -log $(LOGS)/reset_report_scan_shift_$*.log flow/reset_report.tcl
 
 # Cells and area by unit, from a synthesis that keeps the units apart up to flop mapping
+tree_slew: $(BUILD_DIR)/reports/tree_slew.txt
+$(BUILD_DIR)/reports/tree_slew.txt: $(BUILD_DIR)/cts.odb flow/tree_slew.tcl $(SETTINGS) $(SDC) $(VIEWS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/tree_slew.log flow/tree_slew.tcl
+
 size_by_unit: $(BUILD_DIR)/reports/size_by_unit.txt
 $(BUILD_DIR)/reports/size_by_unit.txt: $(BUILD_DIR)/synth.v flow/size_by_unit.tcl
 	$(TIMED) $(YOSYS) -c flow/size_by_unit.tcl -l $(LOGS)/size_by_unit.log

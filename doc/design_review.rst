@@ -391,8 +391,12 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - Not fixed. It would need about 125 fF a stage, a fifth level, more
        buffers a level and a trim that does not work by slew.
      - slew at every load pin of the tree's nets at ss, read on the tree
-       stage's database; no check of the flow
-     - open
+       stage's database; ``make tree_slew`` (``flow/tree_slew.tcl``) from
+       clean-02267a5 on, a report without a verdict
+     - open; clean-02267a5: 188 of the 216 G, L1, L2 and stage nets over
+       on the tree stage's estimate (worst 0.824 ns) and 191 on the
+       extracted final layout (worst 0.876 ns), no leaf net over (worst
+       0.184 ns)
    * - X1
      - A band's FIFO that runs empty after priming re-primes, and the DAC
        gets no word for at least 8 band clock cycles, a gap in the

@@ -251,9 +251,12 @@ Open
 ----
 
 - ring_clk keeps 15 ps of its insertion target.
-- The designed core_clk tree's inner nets over the flow's 0.22 ns clock-path
-  slew limit were not counted on this run (design review, W3). Every clock pin
-  is within the sign-off limit.
+- 188 of the designed core_clk tree's 216 G, L1, L2 and stage nets have a
+  load pin over the flow's 0.22 ns clock-path slew limit on the tree stage's
+  estimate (worst 0.824 ns), and 191 on the extracted final layout (worst
+  0.876 ns), read after the run on the same build with ``make tree_slew``,
+  which came after 02267a5 and changes no stage (design review, W3). No leaf net is over, and
+  every clock pin is within the sign-off limit.
 - Global route's antenna repair (design review, V10) passed here, as in the
   runs before.
 - The bench does not reach the bank fault of Y2 at ``LANES = 3``, and reaches

@@ -39,11 +39,11 @@ measured at ss, 1.60 V, 100 C, the corner of the specification's targets. Releas
 the flags as an ECO on release 1.1's layout; release 1.3 replaces it (Releases, below).
 
 Still open, as findings in doc/design_review.rst: inner nets of the designed core_clk tree run
-over the flow's own 0.22 ns clock-path slew limit at ss (W3: 207 of them on clean-49647e3's tree
-stage; not counted on this run; every clock pin is within the sign-off limit), global route's
-antenna repair is marginal (V10), and the bench's reach has gaps that are listed (X2, X3, X4,
-and the bank fault of Y2, which the bench does not reach at `LANES = 3`). ring_clk's insertion,
-2.985 ns, keeps 15 ps of its 3.0 ns target.
+over the flow's own 0.22 ns clock-path slew limit at ss (W3: 188 of the 216 G, L1, L2 and stage
+nets on clean-02267a5's tree stage, by `make tree_slew`; every clock pin is within the sign-off
+limit), global route's antenna repair is marginal (V10), and the bench's reach has gaps that
+are listed (X2, X3, X4, and the bank fault of Y2, which the bench does not reach at
+`LANES = 3`). ring_clk's insertion, 2.985 ns, keeps 15 ps of its 3.0 ns target.
 
 ## Targets and results
 
@@ -92,7 +92,8 @@ and is an estimate.
 the own core_clk check missed; no release was marked there.
 
 Release 1.3 is commit 02267a5, built by `clean-02267a5`; the commits after it change only
-documents, run records, runs/signoff.csv and the layout picture.
+documents, run records, runs/signoff.csv and the layout picture, and add `make tree_slew`, a
+report that reads the tree stage's database and changes no stage, with its test case.
 
 Release 1.2's ECO scripts (flow/eco_cones.py, flow/eco_overlaps.py, flow/eco_place.tcl,
 flow/eco_route.sh and flow/eco_route.tcl) and its patches, design file and configuration
@@ -182,7 +183,9 @@ it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from 
 - Hand-off views: `make handoff` (see Hand-off views), 16 minutes on the run of record.
 - Reports: `make reset_report` tabulates each domain's reset tree on the final views (pins,
   levels, tree delay, recovery and removal, by mode and corner). `make size_by_unit` gives
-  cells and area by unit from synthesis.
+  cells and area by unit from synthesis. `make tree_slew` counts, by level, the core_clk tree's
+  nets with a load pin over the flow's 0.22 ns clock-path slew limit at ss on the tree stage's
+  estimate (flow/tree_slew.tcl; `TREE_DB` and `TREE_SPEF` read another database).
 - Flow stages: `make synth floorplan scan pdn global stitch place cts global_route
   global_route_repair route eco final gds`, each writing a checkpoint under
   `build/heuchera_dpd/` (global_route_repair runs the dummy-load session, flow/dummy_loads.tcl,
