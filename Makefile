@@ -199,11 +199,12 @@ idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
 	POWER_NETLIST=$(BUILD_DIR)/final.v POWER_DB=$(BUILD_DIR)/final.odb POWER_DIR=$(BUILD_DIR)/idle_power \
 	  $(TIMED) bash flow/idle_power.sh
 
-# BENCH AT FOUR LANES
+# BENCH AT THREE AND FOUR LANES
 # The sign-off bench builds the design's LANES = 2 only, and a bank bit that moves down the
 # lanes shows its faults only with more of them.
 bench_lanes:
 	@mkdir -p $(LOGS)
+	BENCH_DIR=$(BUILD_DIR)/bench_lanes3 $(TIMED) bash flow/bench_lanes.sh 3
 	BENCH_DIR=$(BUILD_DIR)/bench_lanes4 $(TIMED) bash flow/bench_lanes.sh 4
 
 # HAND-OFF VIEWS

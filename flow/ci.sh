@@ -25,7 +25,7 @@ step "bench, coverage and mutants" signoff run -j 4 $config --only lock,design,b
 
 # OTHER LANE COUNTS
 # The sign-off bench builds LANES = 2 only, and some faults show only with more lanes
-step "bench at LANES 4" make bench_lanes
+step "bench at LANES 3 and 4" make bench_lanes
 
 # FLOW THROUGH PLACEMENT
 # The halo rule holds only after legalisation, so the checks read the detailed placement.

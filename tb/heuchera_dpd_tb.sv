@@ -3260,8 +3260,10 @@ module heuchera_dpd_tb;
     // Bank 1 active with both bands idle, then a core reset and a CTRL write of bank 0
     // committed offset ring cycles behind it, just after the release, while bank 1 may
     // still be moving down the lanes. The lanes must settle on bank 0, and STATUS must
-    // not show them settled before they are. Band B then streams on bank 0.
-    task bank_after_core_reset(bit [3:0] domains, int offset, int lead);
+    // not show them settled before they are. Band B then streams on bank 0. The ring
+    // runs at period_ps for the case.
+    task bank_after_core_reset(bit [3:0] domains, int offset, int lead, longint period_ps);
+      longint     drawn_ps;
       ring_packet request;
       ring_packet change;
       ring_packet command;
@@ -3272,7 +3274,7 @@ module heuchera_dpd_tb;
       int         result;
       string      what;
 
-      what = $sformatf("a %04b reset on bank 1 with bank 0 written %0d cycles behind it", domains, offset);
+      what = $sformatf("a %04b reset on bank 1 with bank 0 written %0d cycles of %0d ps behind it", domains, offset, period_ps);
 
       // both bands off and idle, bank 1 active
       for (int b = 0; b < 2; b++)
@@ -3290,6 +3292,13 @@ module heuchera_dpd_tb;
         reference.resolve_swap();
       clear_set_flags();
       reg_write(REG_COEF_ADDR, 32'h0);
+
+      // ring period for this case
+      post_when_empty();
+      wait_ring(4);
+      drawn_ps = ring_ps;
+      ring_ps = period_ps;
+      wait_ring(2);
 
       // the RESET write, the CTRL write behind it, and STATUS reads back to back with
       // one coefficient command among them
@@ -3342,6 +3351,10 @@ module heuchera_dpd_tb;
       valid_mode[1] = VALID_OFF;
       wait_core(400);
       read_status(status);
+      post_when_empty();
+      wait_ring(4);
+      ring_ps = drawn_ps;
+      wait_ring(2);
       bank_watch = 1'b0;
       bank_cases++;
     endtask
@@ -3394,12 +3407,19 @@ module heuchera_dpd_tb;
 
       // bank_sel written back during the lanes' restart on bank 1
       for (int n = 0; n < 12; n++)
-        bank_after_core_reset(n % 2 ? 4'b0101 : 4'b0001, 12 + n % 3, n / 6);
+        bank_after_core_reset(n % 2 ? 4'b0101 : 4'b0001, 12 + n % 3, n / 6, ring_ps);
+      // At the drawn period the request falls 4, 5, 9 or more core_clk edges after the
+      // release, since two ring cycles are just over nine core cycles, and never at the
+      // eighth (frame edge 7), the only edge that splits the lanes at LANES 3. A ring
+      // period of eight core cycles and 100 ps puts it there when CTRL commits one ring
+      // cycle after the release, and stays below 20 MHz.
+      for (int n = 0; n < 6; n++)
+        bank_after_core_reset(n % 2 ? 4'b0101 : 4'b0001, 10 + n / 2, 0, 8 * core_ps + 100);
       drain();
       check_model_coverage();
       $display("reset cases: %0d aimed sequences, %0d core releases timed, %0d frame restarts, %0d drawn resets, %0d FIFO losses counted, %0d por_n, %0d bank restarts (%0d STATUS reads)",
                aimed_runs, release_checks, frame_checks, drawn_resets, resumed_bands, por_runs, bank_cases, bank_reads);
-      if (aimed_runs < 14 || release_checks == 0 || drawn_resets < 21 || resumed_bands < 8 || por_runs < 24 || bank_cases < 12)
+      if (aimed_runs < 14 || release_checks == 0 || drawn_resets < 21 || resumed_bands < 8 || por_runs < 24 || bank_cases < 18)
         bench_error("bench: reset cases left out");
     endtask
 
