@@ -462,13 +462,16 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        request, and the ring passes a new ``bank_sel`` to the core only once
        the last lane holds the previous one, with bit 4 at 1 until the lanes
        hold the last value written.
-     - test=reset_cases, twelve bank-return cases, at ``LANES = 2`` in the
-       sign-off bench and at ``LANES = 4`` by flow/bench_lanes.sh. They fail
-       at ``LANES = 4`` without the fix (2 to 5 of 12 cases a seed) and do
-       not reach the fault at ``LANES = 3``.
+     - test=reset_cases, eighteen bank-return cases, six of them with the
+       ring at about 11.2 MHz so that the request falls at frame edge 7, at
+       ``LANES = 2`` in the sign-off bench and at ``LANES = 3`` and 4 by
+       flow/bench_lanes.sh. Without the fix they fail at ``LANES = 3`` (2 of
+       18 cases a seed) and at ``LANES = 4`` (5 or 6 of 18).
      - clean-02267a5: passes on the RTL and both netlists at
-       ``LANES = 2`` and on the RTL at ``LANES = 4``, fixed; the bench
-       does not reach the fault at ``LANES = 3``
+       ``LANES = 2`` and on the RTL at ``LANES = 4``; with the eighteen
+       cases (3788881, on the same build) the sign-off command's bench,
+       coverage, mutants and gatesim (22 of 22) pass, and so does the bench
+       at ``LANES = 3`` and 4, fixed
    * - Y3
      - The idle power check read the typical corner and the nominal
        extraction, while the requirements give every target at ss, 1.60 V,

@@ -1014,6 +1014,12 @@ test=capture       back-to-back captures, a read before obs_clk starts, a stop i
 test=backpressure  irregular valid on both bands, credit limits and ready timing
 test=saturation    full-scale steps and coefficients near 2.0, at least 20 lane sums
                    clipped in each direction
+test=reset_cases   ring accesses aimed at each step of the reset sequences (the
+                   interface's Reset tests), and bank-return cases after a core reset,
+                   six of them with the ring at eight core cycles and 100 ps so that
+                   the request falls at frame edge 7
+test=underrun      underrun flag set, read and cleared on both bands, with clears
+                   committed 1 to 4 band clock edges ahead of a set
 =================  =====================================================================
 
 The project's own scripts cover what sign-off does not measure: a scan shift
@@ -1021,15 +1027,15 @@ simulation through every chain, a four-state Icarus run in which no control
 output is unknown after reset, skew and insertion delay per clock at ss, idle
 against full-load standard-cell power on the final netlist, and the CI
 floorplan check (utilization, keep-outs, pin sides, macro orientation, chains,
-routing layers). Of these only the floorplan check has run (in CI, on the placed
-database).
+routing layers). Each runs in ``make signoff``, and the floorplan check in CI
+as well.
 
-All testbench runs pass on the RTL with Verilator 5.046 at the built
-``LANES = 2`` (the first eight on seeds 1, 2 and 3, test=saturation on seed 1).
-The first eight also pass at ``LANES = 3`` and 4, built
-from a scratch copy of the RTL with only the default of ``LANES`` changed (the
-``LANES = 3`` runs on the RTL just before the default moved to 2). No
-gate-level run has been made yet.
+Every testbench run passes on the RTL with Verilator 5.046 at the built
+``LANES = 2``, in the sign-off command's bench and on its synthesised and final
+netlists. ``make bench_lanes`` runs all of them at ``LANES = 3`` and 4 too, on
+a copy of the RTL with only the default of ``LANES`` changed. The table gives
+the figures of the first runs on seeds 1, 2 and 3, before the gate-level
+runs (the ``LANES = 3`` runs on the RTL just before the default moved to 2).
 
 =================  ==============================  ==============  ==============  =============
 Run                Figure                          LANES = 2       LANES = 3       LANES = 4

@@ -247,6 +247,30 @@ pins' loads and is an estimate.
 Every figure that involves an SRAM rests on its typical-only views and is an
 estimate.
 
+After the run
+-------------
+
+Two changes came after 02267a5, and neither changes a stage of the layout.
+
+* ``make tree_slew`` (``flow/tree_slew.tcl``) reads the tree stage's database
+  and counts the core_clk tree's nets over the flow's clock-path slew limit
+  (below, and design review W3).
+* 3788881 adds six bank-return cases to test=reset_cases, with the ring at
+  eight core cycles and 100 ps, so that the bench reaches the bank fault of
+  design review Y2 at ``LANES = 3`` too. At the drawn ring period the CTRL
+  write's request never fell at frame edge 7, the only edge that splits the
+  lanes at ``LANES = 3``. On the RTL before the mend the bench now fails at
+  ``LANES = 3`` (2 of 18 cases a seed, seeds 1 to 7) and at ``LANES = 4`` (5
+  or 6 of 18, seeds 1 to 3).
+
+With 3788881 in the same clone and on the same build, ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim``, with its own output folder,
+passed every check it ran (gatesim 22 of 22 on the synthesised and final
+netlists, 99.48% of lines and 98.48% of branches, mutants 96.7% and 100%),
+and ``make bench_lanes`` passed all eleven runs at ``LANES = 3`` and at
+``LANES = 4``. The full sign-off run of record is the one above, with the
+twelve cases.
+
 Open
 ----
 
@@ -254,10 +278,8 @@ Open
 - 188 of the designed core_clk tree's 216 G, L1, L2 and stage nets have a
   load pin over the flow's 0.22 ns clock-path slew limit on the tree stage's
   estimate (worst 0.824 ns), and 191 on the extracted final layout (worst
-  0.876 ns), read after the run on the same build with ``make tree_slew``,
-  which came after 02267a5 and changes no stage (design review, W3). No leaf net is over, and
-  every clock pin is within the sign-off limit.
+  0.876 ns), read after the run on the same build with ``make tree_slew``
+  (design review, W3). No leaf net is over, and every clock pin is within the
+  sign-off limit.
 - Global route's antenna repair (design review, V10) passed here, as in the
   runs before.
-- The bench does not reach the bank fault of Y2 at ``LANES = 3``, and reaches
-  it in 2 to 5 of its 12 cases a seed at ``LANES = 4`` (design review, Y2).

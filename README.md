@@ -29,7 +29,10 @@ recovery and removal are met in both modes at every corner, no pin is over slew 
 no clock pin is over 150 ps at tt, DRC finds no violations and LVS passes. Every own check
 passes: floorplan rules, scan shift, four-state, the clock trees (core_clk 3.328 ns of insertion
 and 0.492 ns of skew at ss, against 3.5 and 0.6 ns), idle power at ss (9.55% of full load,
-against 15%) and the bench at `LANES = 4`. signoff/pending is empty.
+against 15%) and the bench at `LANES = 4`. signoff/pending is empty. After the run, 3788881
+added bank-return cases that reach the bank fault at `LANES = 3` too; with them, the sign-off
+command's bench, coverage, mutants and gatesim checks and the bench at `LANES = 3` and 4 pass
+on the same build (runs/release_1_3.rst).
 
 Release 1.3 is a new full layout. It has the sticky DAC underrun flags in the RTL (`STATUS`
 bits 20 and 21, cleared through the register `UNDERRUN`; Heuchera-DPD interface, Underrun
@@ -42,8 +45,7 @@ Still open, as findings in doc/design_review.rst: inner nets of the designed cor
 over the flow's own 0.22 ns clock-path slew limit at ss (W3: 188 of the 216 G, L1, L2 and stage
 nets on clean-02267a5's tree stage, by `make tree_slew`; every clock pin is within the sign-off
 limit), global route's antenna repair is marginal (V10), and the bench's reach has gaps that
-are listed (X2, X3, X4, and the bank fault of Y2, which the bench does not reach at
-`LANES = 3`). ring_clk's insertion, 2.985 ns, keeps 15 ps of its 3.0 ns target.
+are listed (X2, X3, X4). ring_clk's insertion, 2.985 ns, keeps 15 ps of its 3.0 ns target.
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ and is an estimate.
 | Throughput | 4 core cycles per sample per band | 4.000 | bench test=workload, clean-02267a5 |
 | Clock stop | 64 random-phase stops per stoppable clock under 50,000 cycles, all passing | 64 each in 38,089 core cycles on the RTL, and the run passes on the synthesised and final netlists | bench test=clock_stop and its gatesim runs, clean-02267a5 |
 | Resets | each case of the specification | test=resets and test=reset_cases pass on the RTL and both netlists; the cases covered only in part are listed in the interface's Reset tests section | clean-02267a5 |
-| Underrun flags | never lost to a clear (interface, Underrun flags) | test=underrun passes on the RTL and both netlists at `LANES = 2`, and on the RTL at `LANES = 4` | clean-02267a5 |
+| Underrun flags | never lost to a clear (interface, Underrun flags) | test=underrun passes on the RTL and both netlists at `LANES = 2`, and on the RTL at `LANES = 4` (`LANES = 3` too from 3788881) | clean-02267a5 |
 | Latency, analysis to synthesis | at most 12 cycles, equal for every subband | 9 cycles (7 + LANES) | plan, bench bit-exact, clean-02267a5 |
 | Identity reconstruction | at least 40.0 dB (model: 44.1 dB) | 43.74 dB | bench test=identity, clean-02267a5 |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 96.7% (29 of 30) and 100% (20 of 20); survivors listed in runs/mutants.rst | clean-02267a5 |
@@ -92,8 +94,9 @@ and is an estimate.
 the own core_clk check missed; no release was marked there.
 
 Release 1.3 is commit 02267a5, built by `clean-02267a5`; the commits after it change only
-documents, run records, runs/signoff.csv and the layout picture, and add `make tree_slew`, a
-report that reads the tree stage's database and changes no stage, with its test case.
+documents, run records, runs/signoff.csv and the layout picture, add `make tree_slew`, a
+report that reads the tree stage's database, with its test case, and add six bench cases and
+the bench at `LANES = 3` (3788881). None of them changes a stage of the layout.
 
 Release 1.2's ECO scripts (flow/eco_cones.py, flow/eco_overlaps.py, flow/eco_place.tcl,
 flow/eco_route.sh and flow/eco_route.tcl) and its patches, design file and configuration
@@ -163,16 +166,17 @@ project's sign-off and judges every check that it makes. The project's own scrip
 it does not measure. sky130hd, sky130_fd_sc_hd and sky130_sram_macros come from `$PDK_ROOT`.
 
 - Test command (what CI runs): `make ci`. It runs `signoff run --only
-  lock,design,bench,coverage,mutants`, the eleven bench runs at `LANES = 4`
+  lock,design,bench,coverage,mutants`, the eleven bench runs at `LANES = 3` and at `LANES = 4`
   (`make bench_lanes`, flow/bench_lanes.sh; the sign-off bench builds `LANES = 2` only), the
   flow through placement with scan stitching, `signoff run --early` on the placed database and
   the floorplan rules check, and ends with a line `ci: N passed, N failed`. From a clean clone
-  of commit 02267a5, run by `.ci/run` with an empty HOME, it passed (5 passed, 0 failed) in
-  19 min 13 s while the run of record placed and built its tree beside it.
+  of commit 3788881, run by `.ci/run` with an empty HOME, it passed (5 passed, 0 failed) in
+  29 min 30 s, with the sign-off command's function checks running on another build beside
+  it; at 02267a5, with `LANES = 4` alone, it passed in 19 min 13 s.
 - Sign-off: `make signoff` builds the layout to GDS, runs `signoff run signoff/heuchera_dpd.toml`
   beside the rest, and runs the own checks on the final layout (floorplan rules, scan shift
   simulation, four-state simulation, clock skew and insertion, idle power at ss) and the bench
-  at `LANES = 4`, printing one line for each. On the run of record it took 1 h 10 min to GDS on
+  at `LANES = 3` and 4 (4 alone on the run of record), printing one line for each. On the run of record it took 1 h 10 min to GDS on
   8 threads and another 39 minutes for the checks. `ECO=1` takes the final views from the
   timing ECO on the routed database (flow/eco.tcl), which stopped in detailed routing on the
   closing run's layout (runs/closure_pass.rst) and has not been run since; its wire steps moved
