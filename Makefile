@@ -11,7 +11,7 @@ LOGS = $(BUILD_DIR)/logs
 TIMED = /usr/bin/time -f "$@ %e s" -a -o $(LOGS)/times.txt
 
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
-VIEWS = $(BUILD_DIR)/views/$(SRAM).lib $(BUILD_DIR)/views/$(SRAM).lef
+VIEWS = $(BUILD_DIR)/views/$(SRAM).lib $(BUILD_DIR)/views/$(SRAM).lef $(BUILD_DIR)/views/sky130_fd_sc_hd.lef
 SETTINGS = flow/settings.tcl flow/rc.tcl
 CORNERS = $(SETTINGS) flow/corners.tcl
 SDC = constraints/heuchera_dpd_func.sdc constraints/heuchera_dpd_scan_shift.sdc
@@ -62,7 +62,7 @@ gds: $(BUILD_DIR)/final.gds
 timing: $(foreach mode,$(MODES),$(BUILD_DIR)/reports/timing_placed_$(mode)_ss.txt)
 timing_final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(BUILD_DIR)/reports/timing_final_$(mode)_$(corner).txt))
 
-# MACRO VIEWS
+# MACRO AND CELL VIEWS
 $(VIEWS) &: $(STAMPS)/views
 	python3 flow/macro_views.py $(BUILD_DIR)/views
 
@@ -130,7 +130,7 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 # LAYOUT STREAM
 PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref
 STREAM_LEFS = $(PDK_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-  $(PDK_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(BUILD_DIR)/views/$(SRAM).lef
+  $(BUILD_DIR)/views/sky130_fd_sc_hd.lef $(BUILD_DIR)/views/$(SRAM).lef
 STREAM_GDS = $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_LIBS)/sky130_sram_macros/gds/$(SRAM).gds
 LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 

@@ -41,6 +41,10 @@ global_route -verbose -congestion_iterations 200 -congestion_report_file $report
 
 # ANTENNAS
 # The SRAM view gives its inputs a gate area, so nets into the macros are repaired here too
+global_route -start_incremental -allow_congestion
+buffer_antenna_gates $reports/antenna_gates_global_route.rpt
+detailed_placement
+global_route -end_incremental
 repair_antennas_all -iterations 5 -ratio_margin 30
 
 check_placement -verbose

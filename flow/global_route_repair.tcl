@@ -32,6 +32,10 @@ repair_timing -setup -setup_margin 0.2 -skip_buffering
 repair_hold 0.05
 detailed_placement
 global_route -end_incremental
+global_route -start_incremental
+buffer_antenna_gates $reports/antenna_gates_global_route_repair.rpt
+detailed_placement
+global_route -end_incremental
 repair_antennas_all -iterations 5 -ratio_margin 30
 check_placement -verbose
 

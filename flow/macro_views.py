@@ -49,6 +49,20 @@ def lef_copy(source, target):
     open(target, "w").write("\n".join(output))
 
 
+def cell_lef_copy(source, target):
+    # The kit gives the diode's DIODE pin a gate area equal to its diffusion. A diode has no gate,
+    # and with that area each diode cut a net's ratio as a gate would, so repair left long wires
+    # into one small gate at two to three times the limit. The copy keeps only the diffusion.
+    text = open(source).read()
+    pattern = re.compile(
+        r"(MACRO sky130_fd_sc_hd__diode_2\n.*?PIN DIODE\n.*?)^\s*ANTENNAGATEAREA [0-9.]+ ;\n(.*?END DIODE)",
+        re.S | re.M)
+    text, count = pattern.subn(r"\g<1>\g<2>", text)
+    if count != 1:
+        fail(f"expected one gate area on sky130_fd_sc_hd__diode_2/DIODE in {source}, found {count}")
+    open(target, "w").write(text)
+
+
 def main():
     if len(sys.argv) != 2:
         fail("usage: macro_views.py OUTPUT_DIR")
@@ -57,6 +71,8 @@ def main():
     os.makedirs(out_dir, exist_ok=True)
     liberty_copy(f"{root}/lib/{MACRO}_TT_1p8V_25C.lib", f"{out_dir}/{MACRO}.lib")
     lef_copy(f"{root}/lef/{MACRO}.lef", f"{out_dir}/{MACRO}.lef")
+    cells = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_fd_sc_hd/lef")
+    cell_lef_copy(f"{cells}/sky130_fd_sc_hd.lef", f"{out_dir}/sky130_fd_sc_hd.lef")
 
 
 main()

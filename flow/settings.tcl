@@ -6,7 +6,7 @@ file mkdir $reports
 # VIEWS
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $build/views/sky130_fd_sc_hd.lef   ;# no gate area on the diode
 set slow_lib $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $build/views/$sram_master.lef   ;# with input antenna gate area
@@ -72,6 +72,58 @@ proc repair_antennas_all {args} {
   set result [repair_antennas {*}$args]
   foreach net $held { $net setDoNotTouch 1 }
   return $result
+}
+
+# GATE BUFFERS
+# A diode adds diffusion but no gate area, and lifts a metal layer's limit by only about 170.
+# A long wire into one small gate (an SRAM input, a flop's D) could take dozens, so such a gate
+# gets a buf_8 beside it, and its 0.74 um2 input ends the wire instead. A gate is buffered when
+# it is over its limit by more than eight diodes clear, or still over it with eight diodes on the
+# net, since rerouting round the diodes can lengthen a wire that passed at first. Eight diodes
+# clear 1,400 above the limit, or above 2,800 where the net has no diffusion yet, since the first
+# diode lifts the limit to about that.
+proc buffer_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set violations [check_antennas -report_file $report]
+  set excess {}
+  set parsed 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+) \(} $line -> pin]} continue
+    if {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {![string match *VIOLATED* $line]} continue
+    incr parsed
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Side area\)} $line -> limit]} {
+      dict lappend excess $pin [expr {$ratio - max($limit, 2800.0)}]
+    }
+  }
+  close $file
+  if {$violations > 0 && $parsed == 0} { error "no violation read from $report" }
+
+  set count 0
+  set held 0
+  dict for {pin values} $excess {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "no instance for $pin in $report" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    set diodes 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr diodes }
+    }
+    if {[tcl::mathfunc::max {*}$values] <= 1400.0 && $diodes < 8} continue
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      incr held
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta::find_pin $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name antenna_buffer
+    incr count
+  }
+  puts "antenna gate buffers: $count, $held gates left on held or clock nets"
+  return $count
 }
 
 # ROUTING
