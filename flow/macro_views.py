@@ -51,8 +51,8 @@ def lef_copy(source, target):
 
 def cell_lef_copy(source, target):
     # The kit gives the diode's DIODE pin a gate area equal to its diffusion. A diode has no gate,
-    # and with that area each diode cut a net's ratio as a gate would, so repair left long wires
-    # into one small gate at two to three times the limit. The copy keeps only the diffusion.
+    # and counted as one it lowers the ratio of every net that it protects, so the copy keeps
+    # only the diffusion.
     text = open(source).read()
     pattern = re.compile(
         r"(MACRO sky130_fd_sc_hd__diode_2\n.*?PIN DIODE\n.*?)^\s*ANTENNAGATEAREA [0-9.]+ ;\n(.*?END DIODE)",
