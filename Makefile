@@ -43,7 +43,7 @@ $(STAMPS)/%: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit tree_slew route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power bench_lanes handoff ci signoff clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place cts global_route global_route_repair route eco final gds timing timing_final reset_report size_by_unit tree_slew route_estimate picture check_floorplan scan_shift four_state clock_skew idle_power gds_antenna bench_lanes handoff ci signoff clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -198,6 +198,13 @@ idle_power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEWS)
 	@mkdir -p $(LOGS)
 	POWER_NETLIST=$(BUILD_DIR)/final.v POWER_DB=$(BUILD_DIR)/final.odb POWER_DIR=$(BUILD_DIR)/idle_power \
 	  $(TIMED) bash flow/idle_power.sh
+
+# Antenna ratios measured on the stream, with the macros' own metal and gates
+gds_antenna: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(VIEWS)
+	@mkdir -p $(LOGS)
+	$(TIMED) $(PYTHON_EXE) flow/gds_antenna.py --gds $(BUILD_DIR)/final.gds --top heuchera_dpd \
+	  $(addprefix --lef ,$(STREAM_LEFS)) --map $(LAYER_MAP) --def $(BUILD_DIR)/final.def \
+	  --report $(BUILD_DIR)/reports/gds_antenna.txt
 
 # BENCH AT THREE AND FOUR LANES
 # The sign-off bench builds the design's LANES = 2 only, and a bank bit that moves down the

@@ -41,6 +41,7 @@ step "scan shift" make scan_shift BUILD_DIR=$build
 step "four-state" make four_state BUILD_DIR=$build
 step "clock skew and insertion" make clock_skew BUILD_DIR=$build
 step "idle power" make idle_power BUILD_DIR=$build
+step "GDS antennas" make gds_antenna BUILD_DIR=$build
 step "bench at LANES 3 and 4" make bench_lanes
 
 step "signoff run" wait $signoff_pid
