@@ -15,6 +15,9 @@ Y2 were found by driving the interface's rules through the design after the
 flags were laid out, and Y3 by reading the idle power check against the
 requirements' corner. Y4 to Y6 were found in the first full layout with the
 flags in, clean-1c8a80e, by its sign-off run and the project's own checks.
+Z1 was found by measuring antenna ratios on the final GDS of the release 1.3
+flow, with the macros' own metal and gates and each diode counted as
+diffusion only.
 Each row gives the case, the fix and the test or run that covers it. The status column names the runs that have passed.
 
 .. list-table::
@@ -353,7 +356,9 @@ Each row gives the case, the fix and the test or run that covers it. The status 
        in place of 30 cut the first round by a quarter
        (runs/electrical_repair.rst).
      - global route log
-     - open
+     - clean-a024091: with the gate buffers of Z1 the first round put in
+       2,008 diodes and the stage 2,718 in five rounds, with no GRT-0232.
+       No run has probed the margin since, so it stays open
    * - W1
      - core_clk's latest path spends 2.35 ns between the gate buffer and the
        leaf buffers against the plan's 1.10 ns (a fanout-1 stage and four
@@ -524,3 +529,27 @@ Each row gives the case, the fix and the test or run that covers it. The status 
      - the antenna stage's log; sign-off drc and antenna
      - clean-02267a5: two rounds (54 and 3 violations, 188 and 3
        diodes), 0 left and no GRT-0183; sign-off antenna and DRC pass, fixed
+   * - Z1
+     - On the final GDS of d6eb18a's layout (the release 1.3 flow, rebuilt as
+       base-d6eb18a), 41 signal nets break the technology LEF's side-area
+       rule on met3 or met4, up to 2.30 times the limit (``net2721`` into a
+       flop's D: 13,124 against 5,938 on met4), while check_antennas passed.
+       The kit's LEF gives ``sky130_fd_sc_hd__diode_2``'s DIODE pin a gate
+       area of 0.4347 um2, so every diode counted as gate area too. Repair
+       hung eleven diodes on each such net and read its ratio about 34 times
+       too low.
+     - high
+     - The flow reads a copy of the cell LEF without that gate area
+       (``flow/macro_views.py``). A gate that more than eight diodes would
+       not clear, or that is still over with eight on its net, gets a
+       ``buf_8`` beside it (``buffer_antenna_gates`` in
+       ``flow/settings.tcl``), in the global route stage, the repair stage
+       and each antenna round on the routed wires. ``make gds_antenna``
+       measures the GDS as an own check of ``make signoff``, and the
+       sign-off configuration names the SRAM LEF copy under ``[[macro]]``.
+     - make gds_antenna on the final GDS (tests/cases/gds_antenna_bad.sh
+       shows it fail); sign-off antenna
+     - base-d6eb18a: FAIL, 41 nets over. clean-a024091: 0 nets over on the
+       GDS, 169 gate buffers and 2,772 diodes (3,871 before), sign-off
+       antenna passes, fixed
+

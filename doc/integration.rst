@@ -9,11 +9,11 @@ straps. The ports, registers and their rules are in the Heuchera-DPD
 interface, the floorplan and clocking are derived in the Heuchera-DPD plan,
 and firmware follows the Heuchera-DPD reset and clock-stop sequence.
 
-Measured figures below name the run that made them. clean-02267a5 is the run
-of record, a fresh clone built to GDS at 02267a5, which the sign-off command
-passes, also with its release bars; it is the run of release 1.3.
-clean-49647e3 is the run of release 1.1 and release-dba913a that of release
-1.0. Every figure that passes through an SRAM is an estimate (see SRAM
+Measured figures below name the run that made them. clean-a024091 is the run
+of record, a fresh clone built to GDS at a024091, which the sign-off command
+passes, also with its release bars; it is the run of release 1.4.
+clean-02267a5 is the run of release 1.3, clean-49647e3 that of release 1.1
+and release-dba913a that of release 1.0. Every figure that passes through an SRAM is an estimate (see SRAM
 views).
 
 Clocks
@@ -26,32 +26,32 @@ centre band, and the stop gates of daca_clk, dacb_clk and obs_clk beside their
 pins. Each pin is fed from a free-running source.
 
 ===========  =====  ========  ================================  ============  ===============
-Clock        Pin    Freq.     Source                            Target at ss  clean-02267a5
+Clock        Pin    Freq.     Source                            Target at ss  clean-a024091
                                                                 (ns)          at ss (ns)
 ===========  =====  ========  ================================  ============  ===============
-core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     3.328 / 0.492
-daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     1.909 / 0.169
-dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     1.819 / 0.172
-obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.980 / 0.161
-ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.985 / 0.276
+core_clk     north  90 MHz    chip PLL                          3.5 / 0.6     3.337 / 0.510
+daca_clk     east   22.5 MHz  band A DAC chain, continuous      3.0 / 0.5     1.903 / 0.157
+dacb_clk     east   22.5 MHz  band B DAC chain, continuous      3.0 / 0.5     1.802 / 0.165
+obs_clk      south  45 MHz    observation ADC, during capture   3.0 / 0.5     1.978 / 0.177
+ring_clk     north  20 MHz    ring master                       3.0 / 0.5     2.754 / 0.257
 ===========  =====  ========  ================================  ============  ===============
 
 Each pair is the insertion delay to the latest sink and the skew. Every clock
-meets both targets; ring_clk keeps 15 ps of its insertion target. The hand-off SDC of
+meets both targets. The hand-off SDC of
 each mode states, for every clock and corner, the measured arrival at the
 earliest sink, at the mean of the port registers and at the latest sink
-(below, func mode, clean-02267a5). Port budgets count from that mean, so the
+(below, func mode, clean-a024091). Port budgets count from that mean, so the
 chip must clock the register at its end of each port path against the arrival
 at the block's clock pin plus that mean.
 
 ==========  =======================  =======================  =======================
 Clock       ss_100C_1v60 (ns)        tt_025C_1v80 (ns)        ff_n40C_1v95 (ns)
 ==========  =======================  =======================  =======================
-core_clk    2.566 / 2.958 / 3.328    1.398 / 1.606 / 1.803    0.904 / 1.048 / 1.171
-daca_clk    1.575 / 1.757 / 1.909    0.881 / 0.978 / 1.051    0.587 / 0.654 / 0.703
-dacb_clk    1.490 / 1.666 / 1.819    0.843 / 0.934 / 1.001    0.560 / 0.623 / 0.669
-obs_clk     1.646 / 1.828 / 1.980    0.932 / 1.024 / 1.102    0.634 / 0.692 / 0.742
-ring_clk    2.451 / 2.797 / 2.985    1.404 / 1.586 / 1.696    0.940 / 1.059 / 1.133
+core_clk    2.558 / 2.962 / 3.337    1.401 / 1.609 / 1.800    0.908 / 1.049 / 1.162
+daca_clk    1.579 / 1.757 / 1.903    0.884 / 0.978 / 1.046    0.589 / 0.654 / 0.700
+dacb_clk    1.481 / 1.655 / 1.802    0.837 / 0.927 / 0.993    0.556 / 0.620 / 0.665
+obs_clk     1.630 / 1.821 / 1.978    0.923 / 1.020 / 1.101    0.628 / 0.689 / 0.741
+ring_clk    2.260 / 2.575 / 2.754    1.307 / 1.471 / 1.576    0.871 / 0.980 / 1.050
 ==========  =======================  =======================  =======================
 
 Each entry is the earliest sink, the mean arrival from which the port budgets
@@ -87,7 +87,7 @@ north   ``ring_*``, ``ring_clk``, ``core_clk``,     met2   ring_clk   25 ns each
 The band and DAC pins lie within the centre band of the west and east edges,
 and the observation pins under the capture macros. Each DAC output is
 launched on its own band clock, so the DAC samples it on that clock. On
-clean-02267a5 every port register lies within 0.227 ns of its clock's mean
+clean-a024091 every port register lies within 0.237 ns of its clock's mean
 arrival (core_clk at ss), inside the 0.5 ns bar.
 
 Power-on reset
@@ -198,6 +198,20 @@ SDC's ``max_transition`` instead, with the reason in its sign-off
 configuration. The block's DRC treated the macros as black boxes and did not
 check density, so the chip's DRC with the macro layout in place covers them.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's design with a new layout from global routing
+on, whose antenna ratios hold on the GDS with the SRAMs' own metal and
+gates. Ports, pins, outline, power grid, placement, clock trees and scan
+chains are release 1.3's, since stitching comes before global routing and
+its inputs are unchanged. Release 1.3's layout is replaced.
+
+The abstract's ``ANTENNAGATEAREA`` on each pin counts no diode, since a diode
+has no gate. 169 ``buf_8`` cells stand beside gates
+that long wires would otherwise leave over the limit, and 2,772 diodes are
+placed.
+
 Release 1.3
 -----------
 
@@ -220,7 +234,7 @@ Hand-off views
 ``make handoff`` writes the views to ``build/heuchera_dpd/handoff/`` from the
 final database, one corner per session, and reads each back with its own tool
 (LEF and GDS in OpenROAD and KLayout, the others in OpenSTA), listing the
-verdicts in ``readback.txt``. On clean-02267a5 every view read back.
+verdicts in ``readback.txt``. On clean-a024091 every view read back.
 
 ==========  =================================  ==============================================
 View        Files                              Content

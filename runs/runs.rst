@@ -292,3 +292,36 @@ not produce that figure.
      - 0
      - 606,973
      - release_1_3.rst
+   * - base-d6eb18a
+     - d6eb18a, fresh clone
+     - ``make gds``; ``make gds_antenna`` FAIL, 41 nets over an antenna rule on the GDS (worst 2.302
+       times the limit) where check_antennas passed
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_1_4.rst
+   * - eval-gr-diodes, eval-gr-buffers
+     - base-d6eb18a's repair-stage database as DEF, with the cell LEF copy, its diodes taken off
+     - global route and five antenna rounds at 4 threads: 8 nets left with diodes alone (6,080),
+       0 with 131 and 1 gate buffers (2,550 diodes)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_1_4.rst
+   * - clean-a024091
+     - c3ac977, fresh clone; route stage's antenna rounds onward again at a024091
+     - ``make signoff``: GDS, every check, SIGNOFF PASS, GDS antennas 0 nets over; ``signoff run
+       --release``; ``make handoff``
+     - +0.409
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 606,946
+     - release_1_4.rst
