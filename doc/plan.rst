@@ -1025,7 +1025,8 @@ test=underrun      underrun flag set, read and cleared on both bands, with clear
 The project's own scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a four-state Icarus run in which no control
 output is unknown after reset, skew and insertion delay per clock at ss, idle
-against full-load standard-cell power on the final netlist, and the CI
+against full-load standard-cell power on the final netlist, antenna ratios
+measured on the final GDS with the SRAMs' own metal and gates, and the CI
 floorplan check (utilization, keep-outs, pin sides, macro orientation, chains,
 routing layers). Each runs in ``make signoff``, and the floorplan check in CI
 as well.
